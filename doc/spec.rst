@@ -1,0 +1,227 @@
+Syenite-FP specification
+========================
+
+Syenite-FP is the polychromatic forward projector of a dual-energy CT reconstruction accelerator. For each ray
+it interpolates two basis materials through a 16 x 16 x 16 voxel tile, adds the result to the line integrals
+that arrive with the ray, and evaluates the expected photon count and its two Jacobian terms over 32 energy
+samples. The block holds eight identical projector lanes (``fp_lane``), each a hardened partition with eight
+256x64 voxel banks and one 256x128 attenuation table, and a top (``syenite_fp``) with the shared logic. It is
+built in ASAP7 at 1.12 GHz (893 ps).
+
+The ports, registers, bit maps and ordering rules are in the interface note. This document gives the
+arithmetic, the pipeline, the clocks and resets, the floorplan and power plan, and the budgets behind them.
+
+Number formats
+--------------
+
+UQm.n is an unsigned fixed-point number with m integer and n fraction bits. SQm.n is two's complement with m
+integer bits including the sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Width
+   * - Voxel (basis coefficient)
+     - UQ4.12
+     - 16
+   * - u, v, in-plane coordinates
+     - UQ4.12
+     - 16
+   * - du, dv
+     - SQ1.12
+     - 14
+   * - Step length
+     - UQ1.9
+     - 10
+   * - Bilinear weight
+     - UQ1.16
+     - 17
+   * - Sample (interpolated voxel)
+     - UQ4.16
+     - 20
+   * - Sample accumulator
+     - UQ16.16
+     - 32
+   * - Incoming line integral
+     - UQ8.12
+     - 20
+   * - Line integral after the tile
+     - UQ10.12
+     - 22
+   * - mu1, mu2, spectrum weight w
+     - UQ0.16
+     - 16
+   * - Attenuation t
+     - UQ4.12 after saturation
+     - 16
+   * - exp(-t)
+     - UQ0.16
+     - 16
+   * - Count, Jacobian terms
+     - UQ8.24
+     - 32
+
+Datapath
+--------
+
+Every step below is exact integer arithmetic. Shifts are logical and truncate. The reference model
+(``fp_model_pkg``) follows this section bit for bit and the testbench compares every result field with it.
+
+Stepping
+~~~~~~~~
+
+For plane index i = 0 to ``planes`` - 1 the stepper forms, with 20-bit signed arithmetic,
+``u_i = u0 + i * du`` and ``v_i = v0 + i * dv``. Each is clamped to [0, 0xEFFF], which is [0, 15 - 2^-12];
+a ray with any clamped coordinate on any plane gets status 1. The plane coordinate is ``p = first + i``.
+
+From the clamped coordinate, ``iu = u[15:12]`` (0 to 14) and ``a = u[11:4]``; likewise ``iv`` and ``b``
+from v. The four neighbours are (iu, iv), (iu + 1, iv), (iu, iv + 1) and (iu + 1, iv + 1) in the plane, with
+weights
+
+- ``w00 = (256 - a) * (256 - b)``
+- ``w10 = a * (256 - b)``
+- ``w01 = (256 - a) * b``
+- ``w11 = a * b``
+
+which add up to 65536 exactly. Each neighbour is mapped back to (x, y, z) through the axis, and to a bank,
+word and word select through the interleave of the interface note. The four neighbours of a plane always fall
+in four different banks of each material, so each plane reads all eight banks once.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each material m the sample of a plane is
+``s_m = (v00 * w00 + v10 * w10 + v01 * w01 + v11 * w11) >> 12``, where the sum is below 2^32. The sample
+accumulator adds the samples of all planes of the ray, ``A_m = sum of s_m`` (at most 2^24).
+
+The line integral after the tile is ``L_m = line_m + ((A_m * step) >> 13)``. A rejected ray has
+``A_m = 0``.
+
+Exponential sum
+~~~~~~~~~~~~~~~
+
+For each energy sample k = 0 to 31 the table gives ``mu1_k``, ``mu2_k`` and ``w_k`` from word
+``{spectrum, k[4:1]}``, half ``k[0]``. Then
+
+#. ``t = (mu1_k * L_1 + mu2_k * L_2) >> 16``. If ``t >= 65536`` (16.0), ``e_k = 0`` and the next steps are
+   skipped.
+#. ``y = (t * 47274) >> 11``, where 47274 is log2(e) in UQ1.15. ``n = y[20:16]``, ``fh = y[15:8]``,
+   ``fl = y[7:0]``.
+#. ``c = 65536 - ((fl * 45426) >> 16)``, where 45426 is ln 2 in UQ0.16.
+#. ``m = (T[fh] * c) >> 16``, where ``T[i] = round(65536 * 2^(-i/256))``, rounded half up, for i = 0 to 255
+   (``T[0] = 65536``).
+#. ``e_k = min(m >> n, 65535)``.
+
+The products and sums are
+
+- ``p_k = (w_k * e_k) >> 8``
+- ``count = sum of p_k``
+- ``jacobian1 = sum of (p_k * mu1_k) >> 16``
+- ``jacobian2 = sum of (p_k * mu2_k) >> 16``
+
+Each sum stays below 2^29, so the 32-bit fields never wrap.
+
+Error bound of the exponential. For every 16-bit t, ``|e_k - 65536 exp(-t / 4096)| <= 2``, in units of
+2^-16. An exhaustive sweep of all 65,536 inputs gives a worst case of 1.72 at t = 12 (the model's self-test
+prints and checks it). Above t = 16 the exact value is below 2^-7 units, so saturation to 0 stays inside the
+bound.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Ray input
+     - Input register and a two-entry queue. ``ray_ready`` comes from a register
+   * - Tile write path
+     - Bank writes, and the table pair rule with one holding register for the low half
+   * - Ray stepper
+     - One plane a cycle: coordinates, clamp, bank addresses, word selects and weights
+   * - Voxel banks
+     - Eight ``fakeram_256x64``, each behind a bank wrapper with the 4:1 word mux at the macro's outputs
+   * - Interpolator
+     - Eight voxel-by-weight products over two stages, two four-term sums, two 32-bit sample accumulators,
+       final scale by the step length and add of the incoming line integrals
+   * - Exponential-sum unit
+     - ``EXP_LANES`` energy samples a cycle, each with two stages a multiplier, and three 32-bit accumulators
+   * - Attenuation table
+     - One ``fakeram_256x128`` behind a table wrapper. One read serves two samples
+   * - Result buffer
+     - Two entries of 113 bits
+   * - Memory BIST
+     - March C- over all nine macros at ``clk``, owning the macro ports when ``mbist_mode`` is 1
+
+The stepper takes ``planes`` cycles a ray (one for a rejected ray) and the exponential unit 32 /
+``EXP_LANES`` cycles. Both halves work at once on different rays, with no bubble between rays, so at
+saturation a lane returns one result per max(``planes``, 32 / ``EXP_LANES``) cycles, which is 32 with
+``EXP_LANES`` = 1.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A ray may take 80 cycles from the top's input register to its result register without contention
+(``EXP_LANES`` = 1). The top takes up to 8 of them (input register, four spine stages to the farthest column,
+the merge stages and the output register), which leaves 72 for the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane step
+     - Cycles
+   * - Input register and queue
+     - 2
+   * - Stepping, 16 planes
+     - 16
+   * - Bank read and word mux
+     - 2
+   * - Interpolation and last accumulate
+     - 4
+   * - Final scale and add
+     - 2
+   * - Exponential issue, 32 samples
+     - 32
+   * - Exponential pipeline depth
+     - 12
+   * - Result buffer
+     - 1
+   * - Total
+     - 71
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (893 ps) and ``pclk`` (10 ns) are asynchronous. Each clock root has a mux behind a wrapper that
+selects ``scan_clk`` when ``test_mode`` is 1. In scan capture both roots run from ``scan_clk`` together. The
+only crossings are in the top: APB accesses to core registers and MBIST start use a four-phase request and
+acknowledge handshake with two-flop synchronizers, and the read data and status come back held stable under
+the acknowledge.
+
+Every flop except the synchronizers is reset synchronously or not at all, since no ASAP7 scan flop has an
+asynchronous reset. ``rst_n`` and ``presetn`` each pass a two-flop synchronizer in their own domain. The core
+reset is then registered once a column along the spine and once more at each lane's pin, so a lane leaves
+reset at most 3 cycles after the top. The clock gate wrapper ORs the registered reset into its enable, so
+every gated flop sees clock edges while reset is asserted.
+
+The minimum reset lengths of the interface note are derived from these paths. ``rst_n`` must be seen by
+the ``pclk`` side (two ``pclk`` synchronizer stages, up to 30 ns), and a request that was waiting when the flag
+set must complete and drop (two more ``pclk`` cycles), before the core side leaves reset. That is 8 ``pclk``
+cycles in the worst phase, 80 ns or 90 ``clk`` cycles, rounded up to 96. The core side also ignores a request
+that has not been low since its reset, which keeps the rule safe if ``pclk`` stops. ``presetn`` needs its own
+two synchronizer stages plus two cycles to clear the access state, 4 ``pclk`` cycles. Both exceed the
+3-cycle depth of the lane reset tree and the clock gates' latch cycle.
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. The stepper and
+interpolator, each exponential lane, the tile write holding register and the BIST controller are gated.
+
+Test
+----
+
+Full scan uses mux-D scan flops (``SDFH``). Each chain stays in one clock domain, so no lockup latches are
+needed. A lane has 4 chains and the top 6, so that no chain exceeds 1,500 flops (15 us a load at 100 MHz).
+Chains are stitched by placement order, which keeps shift wiring and shift power low. Each lane's MBIST runs
+March C- on its nine macros at once (10 operations a word, 2,560 cycles) and reports a fail bit a macro.
