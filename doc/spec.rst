@@ -218,6 +218,91 @@ two synchronizer stages plus two cycles to clear the access state, 4 ``pclk`` cy
 Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. The stepper and
 interpolator, each exponential lane, the tile write holding register and the BIST controller are gated.
 
+Timing
+------
+
+Every register stage has the 893 ps period less 27 ps of setup uncertainty and 5% derate on cells and nets
+at SS, 0.63 V, 100 C. With about 50 ps of clock-to-output, 25 ps of setup and 20 ps of scan mux on each LVT
+flop, that leaves about 730 ps of logic a stage. Hold is signed off at FF with 8 ps of uncertainty. LVT is
+the first Vt, so flops and clock buffers are LVT. SLVT is kept to critical paths and to at most 35% of the
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Bank read: 218 ps access, 10% derate on the typical-only macro view, 50 um of wire, word mux, setup
+     - about 400 ps, registered right after the word mux
+   * - Sample and count accumulators: 32-bit parallel-prefix add and select
+     - one cycle, no pipelining possible
+   * - Products of 16 bits or more
+     - split over two register stages
+   * - Top spine
+     - one register a column, so no path crosses more than about 200 um
+   * - Lane ports
+     - 60% of the period outside the lane for inputs and outputs, 40% inside
+   * - Top ports
+     - rays 360 ps, tiles 400 ps, results 450 ps, APB 4.5 ns, scan 4.0 ns in ``scan_shift``. ``ray_ready``
+       and ``tile_ready`` take their channel's input budget as output delay
+
+Ports are driven by ``BUFx4_ASAP7_75t_L`` and load 5 fF. Crossings between ``clk`` and ``pclk`` and the
+asynchronous resets are bounded by one ``clk`` period (893 ps) with clock latency ignored, and have no hold
+check.
+
+Scan capture clocks both domains from ``scan_clk`` at once, so the ``pclk`` to ``clk`` synchronizer inputs
+become a same-clock path between two unbalanced trees. A capture mode (``test_mode`` 1, ``scan_en`` 0) is
+timed at both corners for that reason, and hold on those paths is repaired there.
+
+Clock skew is at most 80 ps over a lane's registers and 100 ps across the two levels, measured flat.
+
+Floorplan
+---------
+
+A lane is a rectangle sized from the first synthesis: the scan-swapped cell area plus 8 to 24% for the clock
+tree, repair and hold buffers, so that cells, taps and macros fill 52% of the core on the routed database.
+The macros take 7,022 um2 (eight 16.72 x 42 um banks and one 16.72 x 84 um table). Data flows west to east.
+
+- Rays, tile writes and ``clk`` enter the west edge near mid-height. Results, ``mbist_done``,
+  ``mbist_fail`` and ``scan_out`` leave the east edge above the table.
+- The eight banks stand in two rows of four along the north and south edges. In each row two pairs face
+  each other across a 10 um pin channel (west macro mirrored ``MY``, east macro ``R0``), so the address
+  drivers and word muxes sit between them.
+- Input registers, ray queue and stepper sit in a west strip over the full height. The interpolator sits in
+  the middle band between the bank rows, so each 16-bit read bus is under 50 um long. The final scale goes
+  east of the banks, which keeps the middle band under half of the lane's clock sinks.
+- The table stands at the east edge, south-aligned, ``R0``, with its pins facing the exponential lanes to
+  its west. This is the hot spot. It lies east of the banks, so extra grid metal there takes no tracks from
+  the read buses.
+
+The top places the eight lanes in two rows of four, all ``R0``, with 12 um channels between them and at the
+die edges and a 30 um spine between the rows. Lane i sits in column i mod 4 and row i div 4. Rays and tiles
+enter the top's west edge at the spine, results leave its east edge at the spine, and APB enters the south
+edge at the mouth of the middle channel. Scan and mode pins go on the west edge. Each vertical channel
+carries one lane's inputs and its western neighbour's outputs, about 370 wires, against about 600 free
+vertical tracks on M3, M5 and M7. Each column's registers are spread over its whole stretch of spine.
+
+Power
+-----
+
+Bump sites lie on one 50 um grid, and VDD and VSS alternate on it as a checkerboard, so each rail's bumps
+are 70.7 um apart on the diagonal. Sign-off enters each bump as its pad footprint on M9, not as a point,
+because a single point reads about twice the drop. The top has M9 and M7 vertical straps and M8 horizontal
+straps, and joins each lane's M6 straps from M7. A lane has M1 and M2 rails, M5 vertical straps that also
+cross its macros' M4 supply pins, and M6 horizontal straps, which are its supply pins. Lanes route signals
+on M1 to M6 and the top on M1 to M7.
+
+The limit is 3% of the supply per rail at 1.25 times the power-virus power. Static drop scales with current,
+so at the workload's own power the whole path may drop 3% / 1.25 = 2.4%. The top gets 1.6% and each lane
+0.8%, since the two drops add. Macros count at no less than 1.5 mW (256x64) and 2.5 mW (256x128), which is
+14.5 mW a lane. The hot-spot fix halves the M5 and M6 strap pitch over the exponential lanes and makes M7 and
+M8 denser over the same place at the top. IR figures are kept before and after it.
+
+The power virus is the workload run of the testbench. Every lane runs at full rate on random voxels, with
+rays whose weights swing between extremes every plane, and the rays of all eight lanes start in step. With
+``EXP_LANES`` = 1 the banks are read on 16 of every 32 cycles, so power is taken over a steady-state stepping
+window, marked by FIGURE lines, when every macro is read every cycle and the exponential units are busy.
+
 Test
 ----
 
