@@ -165,32 +165,35 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 A ray may take 80 cycles from the top's input register to its result register without contention
-(``EXP_LANES`` = 1). The top takes up to 8 of them (input register, four spine stages to the farthest column,
-the merge stages and the output register), which leaves 72 for the lane.
+(``EXP_LANES`` = 1). The top takes 7 of them for every column: its input register is the first spine stage,
+a ray for column c passes c more spine stages and one queue cycle, and its result passes one grant cycle and
+4 - c merge stages, the last of which is the output register. That leaves 73 for the lane, which needs 70.
 
 .. list-table::
    :header-rows: 1
 
-   * - Lane step
+   * - Lane step, 16-plane ray
      - Cycles
-   * - Input register and queue
-     - 2
-   * - Stepping, 16 planes
+   * - Ray input register, queue bypassed when empty
+     - 1
+   * - Stepping, one plane a cycle
      - 16
-   * - Bank read and word mux
+   * - Bank address register
+     - 1
+   * - Macro access and word mux into the voxel register
+     - 1
+   * - Partial products, eight-term sum, accumulate
+     - 3
+   * - Last accumulate and final scale, two stages
      - 2
-   * - Interpolation and last accumulate
-     - 4
-   * - Final scale and add
-     - 2
-   * - Exponential issue, 32 samples
-     - 32
-   * - Exponential pipeline depth
-     - 12
+   * - Handoff register to the exponential unit
+     - 1
+   * - Exponential unit: 32 samples issued, then its pipeline depth
+     - 45
    * - Result buffer
      - 1
-   * - Total
-     - 71
+   * - Total, input register to ``res_valid``
+     - 70
 
 Clocks, resets and modes
 ------------------------
