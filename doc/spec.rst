@@ -262,9 +262,13 @@ Clock skew is at most 80 ps over a lane's registers and 100 ps across the two le
 Floorplan
 ---------
 
-A lane is a rectangle sized from the first synthesis: the scan-swapped cell area plus 8 to 24% for the clock
-tree, repair and hold buffers, so that cells, taps and macros fill 52% of the core on the routed database.
-The macros take 7,022 um2 (eight 16.72 x 42 um banks and one 16.72 x 84 um table). Data flows west to east.
+A lane is a rectangle sized from the first synthesis, so that cells, taps and macros fill 52% of the core on
+the routed database. The macros take 7,022 um2 (eight 16.72 x 42 um banks and one 16.72 x 84 um table). The
+first synthesis with ``EXP_LANES`` = 1 gave 46,078 cells (5,590 um2), and the scan swap brings that to about
+5,840 um2. Adding 16%, the middle of the 8 to 24% that the clock tree, repair and hold buffers bring, gives
+6,770 um2. With 130 um2 of taps, 52% needs a core of about 26,800 um2. The lane is therefore 192.132 x
+140.4 um (26,720 um2) in place of the first cut of 176 x 128 um. The height is a multiple of 2.16 um, so both
+bank rows sit on M4 tracks and on the row grid. Data flows west to east.
 
 - Rays, tile writes and ``clk`` enter the west edge near mid-height. Results, ``mbist_done``,
   ``mbist_fail`` and ``scan_out`` leave the east edge above the table.
@@ -279,7 +283,9 @@ The macros take 7,022 um2 (eight 16.72 x 42 um banks and one 16.72 x 84 um table
   the read buses.
 
 The top places the eight lanes in two rows of four, all ``R0``, with 12 um channels between them and at the
-die edges and a 30 um spine between the rows. Lane i sits in column i mod 4 and row i div 4. Rays and tiles
+die edges and a 30 um spine between the rows. Lane i sits in column i mod 4 and row i div 4, with its
+lower-left corner at x = 12 + 204.132 (i mod 4) um and y = 12 um (south row) or 182.4 um (north row). The die
+is 828.588 x 334.8 um. Rays and tiles
 enter the top's west edge at the spine, results leave its east edge at the spine, and APB enters the south
 edge at the mouth of the middle channel. Scan and mode pins go on the west edge. Each vertical channel
 carries one lane's inputs and its western neighbour's outputs, about 370 wires, against about 600 free
@@ -310,6 +316,7 @@ Test
 ----
 
 Full scan uses mux-D scan flops (``SDFH``). Each chain stays in one clock domain, so no lockup latches are
-needed. A lane has 4 chains and the top 6, so that no chain exceeds 1,500 flops (15 us a load at 100 MHz).
+needed. A lane has 4 chains for its 3,380 flops and the top 6 for its 7,321 (five of 1,452 flops on
+``clk`` and one of 54 on ``pclk``), so that no chain exceeds 1,500 flops (15 us a load at 100 MHz).
 Chains are stitched by placement order, which keeps shift wiring and shift power low. Each lane's MBIST runs
 March C- on its nine macros at once (10 operations a word, 2,560 cycles) and reports a fail bit a macro.

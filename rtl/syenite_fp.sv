@@ -183,7 +183,8 @@ module syenite_fp
   logic               counter_clear;
 
   // COLUMNS
-  for (genvar c = 0; c < COLUMNS; c++) begin : column
+  genvar c;
+  for (c = 0; c < COLUMNS; c++) begin : column
     localparam int SOUTH = c;
     localparam int NORTH = c + COLUMNS;
 

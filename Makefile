@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+WORK := $(CURDIR)/build/flow
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the whole list goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ORFS runs one step at a time, because its rules for the SDC copies break under a parallel make.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
+LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fp_lane/config.mk
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/syenite_fp/config.mk
+
+LANE_RESULTS = $(WORK)/results/asap7/fp_lane/base
+LANE_LOGS = $(WORK)/logs/asap7/fp_lane/base
+TOP_RESULTS = $(WORK)/results/asap7/syenite_fp/base
+
+.PHONY: test lane-synth lane-place lane-gp lane-dp lane-timing lane-cts lane-abstract top-synth top-place early \
+  early-lane early-top check-floorplan check-floorplan-cases signoff-function four-state four-state-cases \
+  clean-flow
+
+# LANE
+lane-synth:
+	$(LANE) synth
+
+# The flow's own hook stops global placement on unconstrained logic, a misplaced macro or an unsupplied one.
+# The original constraints are read only at synthesis, so a name there that matches nothing is found in its log.
+lane-place lane-gp:
+	$(LANE) 3_3_place_gp
+	test -s $(LANE_LOGS)/1_synth.log
+	! grep -E '\[WARNING STA-[0-9]+\].*not found' $(LANE_LOGS)/1_synth.log
+
+lane-dp: lane-gp
+	$(LANE) place
+
+# Placed timing at the slow corner in each clk mode, with the sign-off constraints of that mode
+lane-timing: lane-dp
+	for mode in func mbist; do \
+	  SIGNOFF_MODE=$$mode FLOW_SDC=constraints/fp_lane.sdc TIMING_DB=$(LANE_RESULTS)/3_place.odb \
+	  SLOW_LIB_FILES="$$($(LANE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/placed_timing.tcl > $(WORK)/fp_lane_timing_$$mode.rpt \
+	  || exit 1; \
+	done
+
+lane-cts: lane-dp
+	$(LANE) cts
+
+# The top's views of the lane with its clock tree, one corner a session
+LANE_VIEW = LANE_VIEW=1 FLOW_SDC=constraints/fp_lane.sdc VIEW_DB=$(LANE_RESULTS)/4_cts.odb \
+  VIEW_LEF=$(LANE_RESULTS)/fp_lane.lef openroad -no_init -exit flow/scripts/lane_views.tcl
+
+lane-abstract: lane-cts
+	VIEW_LIB=$(LANE_RESULTS)/fp_lane_slow.lib \
+	  VIEW_LIB_FILES="$$($(LANE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" $(LANE_VIEW)
+	VIEW_LIB=$(LANE_RESULTS)/fp_lane_fast.lib \
+	  VIEW_LIB_FILES="$$($(LANE) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" $(LANE_VIEW)
+	VIEW_LIB=$(LANE_RESULTS)/fp_lane_typical.lib \
+	  VIEW_LIB_FILES="$$($(LANE) print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p')" $(LANE_VIEW)
+
+# TOP
+# The top is synthesized with every lane as a black box, so its netlist needs no lane views. The RAM views
+# stay in, because the front end elaborates every module and needs the kit's cells and macros as black boxes.
+RAM_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+top-synth:
+	$(TOP) ADDITIONAL_LEFS= ADDITIONAL_LIBS='$(RAM_VIEWS)' $(TOP_RESULTS)/1_2_yosys.v
+
+top-place: top-synth lane-abstract
+	$(TOP) do-1_synth do-floorplan do-place
+
+# CHECKS
+$(WORK)/fp_lane.settings: flow/common.mk flow/fp_lane/config.mk
+	$(LANE) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER print-IO_PLACER_H > $@
+
+check-floorplan: lane-gp $(WORK)/fp_lane.settings
+	FLOORPLAN_DB=$(LANE_RESULTS)/3_3_place_gp.odb FLOW_SETTINGS=$(WORK)/fp_lane.settings \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# A lane with one bank turned the wrong way must fail the check on its orientation.
+check-floorplan-cases: lane-gp $(WORK)/fp_lane.settings
+	FLOORPLAN_DB=$(LANE_RESULTS)/3_3_place_gp.odb FLIPPED_DB=$(WORK)/flipped_bank.odb \
+	  openroad -no_init -exit tests/cases/flip_macro.tcl
+	! FLOORPLAN_DB=$(WORK)/flipped_bank.odb FLOW_SETTINGS=$(WORK)/fp_lane.settings \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(WORK)/flipped_bank.log
+	grep 'instead of MY R0 MY R0' $(WORK)/flipped_bank.log
+
+early: early-lane early-top
+
+early-lane: lane-gp
+	signoff run signoff/fp_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out build/ci/fp_lane.early
+
+early-top: top-synth
+	signoff run signoff/syenite_fp.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/syenite_fp.early
+
+signoff-function:
+	signoff run signoff/syenite_fp.toml --only lock,design,bench --out build/ci/syenite_fp
+	signoff run signoff/fp_lane.toml --only lock,design,bench --out build/ci/fp_lane
+
+# Four-state reset simulation in Icarus, and a design with an unreset valid that it must reject
+four-state:
+	scripts/four_state.sh build/four_state
+
+four-state-cases:
+	tests/cases/four_state_bad.sh
+
+# CI skips the flow's metric reports, which take about a minute a stage and judge nothing here.
+test: signoff-function four-state four-state-cases
+	$(MAKE) -j2 lane-gp top-synth ORFS_ARGS=SKIP_REPORT_METRICS=1
+	$(MAKE) -j4 early-lane early-top check-floorplan check-floorplan-cases
+
+clean-flow:
+	rm -rf $(WORK)

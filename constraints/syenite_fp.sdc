@@ -1,0 +1,122 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set test_mode [expr {$mode in {scan_shift scan_capture}}]
+
+# CLOCKS
+# In the test modes both clock roots select scan_clk, so it is the only clock.
+if {$test_mode} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+} else {
+  create_clock -name clk -period 893 [get_ports clk]
+  create_clock -name pclk -period 10000 [get_ports pclk]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# MODE SELECTS
+# The flow leaves the selects free, so that shift paths get hold repair with the functional tree.
+# In sign-off test_mode steers the muxes u_clk_mux and u_pclk_mux, so each mode sees only its own clocks.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set selects [dict create \
+    func         {0 0 0} \
+    scan_shift   {1 1 0} \
+    scan_capture {1 0 0} \
+    mbist        {0 0 1}]
+  foreach port {test_mode scan_en mbist_mode} value [dict get $selects $mode] {
+    # Static select, held for the whole mode.
+    set_case_analysis $value [get_ports $port]
+  }
+} else {
+  # test_mode steers both clock roots, so the flow holds it at 0 and leaves only scan_en and mbist_mode free.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# TEST MODES
+# Every port except the clocks and the selects is timed against scan_clk with 4.0 ns outside.
+if {$test_mode} {
+  set outside [at_mean_arrival scan_clk]
+  set inputs [get_ports {rst_n presetn ray_valid ray_data[*] tile_valid tile_addr[*] tile_data[*] scan_in[*]
+    apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+  set_input_delay {*}$outside -max 4000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 4000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+  return
+}
+
+# RAY PORT
+# The setup engine abuts the west edge and leaves 360 ps, which ray_ready also gets outside.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 360 [get_ports {ray_valid ray_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ray_valid ray_data[*]}]
+set_output_delay {*}$outside -max 360 [get_ports ray_ready]
+set_output_delay {*}$outside -min 0 [get_ports ray_ready]
+
+# TILE PORT
+set_input_delay {*}$outside -max 400 [get_ports {tile_valid tile_addr[*] tile_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tile_valid tile_addr[*] tile_data[*]}]
+set_output_delay {*}$outside -max 400 [get_ports tile_ready]
+set_output_delay {*}$outside -min 0 [get_ports tile_ready]
+
+# RESULT PORT
+set_output_delay {*}$outside -max 450 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
+
+# SCAN PORTS
+# Outside the test modes the chains only load their capture muxes, so the scan ports get the core clock
+# with the result budget.
+set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Outside shift, scan_in reaches only SI pins that scan_en holds deselected, so no core-speed setup applies.
+set_false_path -setup -from [get_ports scan_in*]
+
+# Outside shift, scan_out follows a functional flop that nothing samples at core speed.
+set_false_path -setup -to [get_ports scan_out*]
+
+# APB PORT
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 4500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$outside -max 4500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# FREE SELECTS IN THE FLOW
+# The flow times the free selects from the clock edge, so that every SE pin keeps a bound. Its check_setup
+# also counts a synchronizer fed only by a port without input delay as unconstrained, so the resets get a
+# zero delay there too. Sign-off keeps them asynchronous, with the bound below alone.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_en mbist_mode rst_n presetn}]
+  set_input_delay {*}[at_mean_arrival pclk] 0 -add_delay [get_ports presetn]
+}
+
+# CROSSINGS
+# Core and APB requests, acknowledges and held data pass two-flop synchronizers, so each crossing needs
+# only a bound of one core period, with the tree latencies left out.
+set_max_delay 893 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The same bound from the APB side to the core.
+set_max_delay 893 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between asynchronous clocks, APB side to core.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# RESETS
+# rst_n and presetn are asynchronous and land only on their reset synchronizers, bounded like a crossing.
+set_max_delay 893 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# No hold check on an asynchronous reset input.
+set_false_path -hold -from [get_ports {rst_n presetn}]

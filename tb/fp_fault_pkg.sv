@@ -1,0 +1,37 @@
+// Fault injection and read activity shared by the bench and the macro models.
+package fp_fault_pkg;
+
+  // STUCK BITS
+  // Each slot names one macro instance by its full hierarchical name, as %m prints it. An empty name
+  // leaves the slot off. The models compare names only when fault_epoch changes.
+  localparam int FAULT_SLOTS = 2;
+
+  string stuck_instance [FAULT_SLOTS] = '{"", ""};
+  int unsigned stuck_bit [FAULT_SLOTS] = '{0, 0};
+  bit stuck_value [FAULT_SLOTS] = '{1'b0, 1'b0};
+  int stuck_word [FAULT_SLOTS] = '{-1, -1};          // -1 for every word
+  int unsigned fault_epoch = 0;                 // bump after changing a slot
+
+  // WRITE TRACE
+  string last_write_instance = "";              // macro that took the latest write
+
+  // READ ACTIVITY
+  longint unsigned bank_reads = 0;              // reads by all 256x64 macros
+  longint unsigned table_reads = 0;             // reads by all 256x128 macros
+
+  function automatic void clear_faults();
+    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+      stuck_instance[slot] = "";
+    end
+    fault_epoch++;
+  endfunction
+
+  function automatic void set_fault(int slot, string name, int unsigned bit_index, bit value, int word = -1);
+    stuck_instance[slot] = name;
+    stuck_bit[slot] = bit_index;
+    stuck_value[slot] = value;
+    stuck_word[slot] = word;
+    fault_epoch++;
+  endfunction
+
+endpackage
