@@ -15,8 +15,9 @@ LANE_RESULTS = $(WORK)/results/asap7/fp_lane/base
 LANE_LOGS = $(WORK)/logs/asap7/fp_lane/base
 TOP_RESULTS = $(WORK)/results/asap7/syenite_fp/base
 
-.PHONY: test lane-synth lane-place lane-gp lane-dp lane-timing lane-cts lane-abstract top-synth top-place early \
-  early-lane early-top check-floorplan check-floorplan-cases signoff-function four-state four-state-cases \
+.PHONY: test lane-synth lane-place lane-gp lane-dp lane-timing lane-cts lane-grt lane-abstract top-synth top-place early \
+  early-lane early-top check-floorplan check-floorplan-cases signoff-function signoff-function-top \
+  signoff-function-lane flow-checks four-state four-state-cases \
   clean-flow
 
 # LANE
@@ -44,6 +45,9 @@ lane-timing: lane-dp
 
 lane-cts: lane-dp
 	$(LANE) cts
+
+lane-grt: lane-cts
+	$(LANE) grt
 
 # The top's views of the lane with its clock tree, one corner a session
 LANE_VIEW = LANE_VIEW=1 FLOW_SDC=constraints/fp_lane.sdc VIEW_DB=$(LANE_RESULTS)/4_cts.odb \
@@ -92,9 +96,16 @@ early-lane: lane-gp
 early-top: top-synth
 	signoff run signoff/syenite_fp.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/syenite_fp.early
 
-signoff-function:
-	signoff run signoff/syenite_fp.toml --only lock,design,bench --out build/ci/syenite_fp
-	signoff run signoff/fp_lane.toml --only lock,design,bench --out build/ci/fp_lane
+# The function checks of both levels, with mutants
+FUNCTION_CHECKS = lock,design,bench,mutants
+
+signoff-function: signoff-function-top signoff-function-lane
+
+signoff-function-top:
+	signoff run signoff/syenite_fp.toml --only $(FUNCTION_CHECKS) --out build/ci/syenite_fp
+
+signoff-function-lane:
+	signoff run signoff/fp_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/fp_lane
 
 # Four-state reset simulation in Icarus, and a design with an unreset valid that it must reject
 four-state:
@@ -103,10 +114,14 @@ four-state:
 four-state-cases:
 	tests/cases/four_state_bad.sh
 
-# CI skips the flow's metric reports, which take about a minute a stage and judge nothing here.
-test: signoff-function four-state four-state-cases
+# CI skips the flow's metric reports, which take about a minute a stage and judge nothing here. The
+# function checks run beside the flow, since neither reads what the other builds.
+flow-checks:
 	$(MAKE) -j2 lane-gp top-synth ORFS_ARGS=SKIP_REPORT_METRICS=1
 	$(MAKE) -j4 early-lane early-top check-floorplan check-floorplan-cases
+
+test: four-state four-state-cases
+	$(MAKE) -j3 -O signoff-function-top signoff-function-lane flow-checks
 
 clean-flow:
 	rm -rf $(WORK)

@@ -319,7 +319,9 @@ Each case below is checked by the testbench against the reference model.
    * - High half with no low half held, or with the low half of another word held
      - The high half is dropped and the held half, if any, is discarded. Counted as one tile error
    * - Tile write with target 10 to 15
-     - Dropped and counted as one tile error
+     - Dropped and counted as one tile error. A held low half is kept
+   * - Bank write while a low half is held
+     - Written as usual. The held half is kept
    * - Core reset while a low half is held
      - The held half is discarded without an error count
    * - Results of one lane

@@ -34,6 +34,7 @@ package fp_model_pkg;
 
   function automatic ray_fields_t unpack_ray(descriptor_t ray);
     ray_fields_t fields;
+
     fields.lane = ray[127:125];
     fields.axis = ray[124:123];
     fields.first = ray[122:119];
@@ -51,6 +52,7 @@ package fp_model_pkg;
 
   function automatic descriptor_t pack_ray(ray_fields_t fields);
     descriptor_t ray;
+
     ray[127:125] = 3'(fields.lane);
     ray[124:123] = 2'(fields.axis);
     ray[122:119] = 4'(fields.first);
@@ -430,10 +432,6 @@ package fp_model_pkg;
     result[63:32] = 32'(jacobian1);
     result[31:0] = 32'(count);
     return result;
-  endfunction
-
-  function automatic int unsigned result_status(logic [127:0] result);
-    return result[112:111];
   endfunction
 
 endpackage

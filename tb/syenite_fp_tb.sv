@@ -426,6 +426,32 @@ module syenite_fp_tb;
     tile_fire = tile_valid && tile_ready;
   end
 
+  // OUTPUTS BETWEEN EDGES
+  // Every input changes on a falling edge, so an output that moves between a rising edge and the next
+  // falling one depends on an input without a register.
+  logic [130:0] core_outputs;
+  logic [33:0] apb_outputs;
+
+  always @(posedge clk) begin
+    #0.1;
+    core_outputs = {ray_ready, tile_ready, res_valid, res_data};
+    @(negedge clk);
+    #0.1;
+    if ({ray_ready, tile_ready, res_valid, res_data} !== core_outputs) begin
+      error("a core output changed away from the rising edge of clk");
+    end
+  end
+
+  always @(posedge pclk) begin
+    #0.1;
+    apb_outputs = {apb_pready, apb_pslverr, apb_prdata};
+    @(negedge pclk);
+    #0.1;
+    if ({apb_pready, apb_pslverr, apb_prdata} !== apb_outputs) begin
+      error("an APB output changed away from the rising edge of pclk");
+    end
+  end
+
   // APB RESET WATCH
   int preset_low = 0;
 
@@ -825,7 +851,7 @@ module syenite_fp_tb;
 
   // TESTS
 
-  // Reference values below were worked out by hand from the arithmetic of the specification.
+  // The reference values below were worked out by hand.
   task automatic test_model();
     int unsigned worst_t;
     real worst;
@@ -1564,7 +1590,8 @@ module syenite_fp_tb;
     wait_idle();
 
     // CONTENTS AFTER MBIST
-    // Only tables are loaded again, so every sample reads voxels of 0.
+    // One spectrum of the table is loaded again, so the first ray reads voxels of 0 and the second
+    // a table of 0.
     for (int lane = 0; lane < LANES; lane++) begin
       spectrum = $urandom_range(15, 0);
       probe = make_ray(lane, $urandom_range(2, 0), 0, 16, spectrum, $urandom_range(COORDINATE_LIMIT, 0),
@@ -1572,6 +1599,8 @@ module syenite_fp_tb;
       for (int word = 0; word < 16; word++) begin
         queue_pair(lane, spectrum * 16 + word, random_table_word());
       end
+      queue_ray(probe);
+      probe[113:110] = 4'(spectrum + 1);
       queue_ray(probe);
     end
     check_counters();
@@ -1602,7 +1631,8 @@ module syenite_fp_tb;
   // Waits until the last beat is taken while rays and writes are still inside the design
   task automatic wait_for_traffic_inside();
     repeat (4) begin
-      queue_tile(tile_address($urandom_range(6, 4), $urandom_range(7, 0), $urandom_range(255, 0)), random_bank_word());
+      queue_tile(tile_address($urandom_range(6, 4), $urandom_range(7, 0), $urandom_range(255, 0)),
+                 random_bank_word());
     end
     wait_port_idle();
     if (outstanding() < 4) begin
@@ -1627,7 +1657,6 @@ module syenite_fp_tb;
 
   task automatic test_resets();
     descriptor_t rays [$];
-    descriptor_t probe;
     logic [31:0] data;
     bit slave_error;
     bit aborted;
@@ -1667,7 +1696,8 @@ module syenite_fp_tb;
     access_after_core_reset(rise);
     wait_idle();
     if (!ray_accepted_at.exists(200) || ray_accepted_at[200] != ray_ready_again + 1) begin
-      error($sformatf("the ray offered across the reset was not taken in the first cycle of ray_ready (%0d, ready at %0d)", ray_accepted_at.exists(200) ? ray_accepted_at[200] : 0, ray_ready_again));
+      error($sformatf("the ray offered across the reset was not taken in the first cycle of ray_ready (%0d, ready at %0d)",
+                      ray_accepted_at.exists(200) ? ray_accepted_at[200] : 0, ray_ready_again));
     end
     check_counters();
     check_value("tile errors after the reset", tile_error_count, 1);
@@ -1939,7 +1969,7 @@ module syenite_fp_tb;
     join_none
 
     // WATCHDOG
-    watchdog_us = 400;
+    watchdog_us = 100;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
