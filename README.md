@@ -69,9 +69,8 @@ floorplan check with its failing case.
 - Mutant survivors: at the top, the test-mode reset bypasses (three mutants), the MBIST down-count address
   bit and one BIST compare enable at reset; in the lane, the exponential unit's busy condition. Both levels
   pass the mutant bars (top 27 of 30 and 18 of 20 caught).
-- Coverage is measured (100% of lines, 99.05% of branches, testbench run of commit 112ac47 with the
-  testbench of this README's commit) but not yet part of CI. The branches missed are the test-mode arms of
-  the clock muxes and reset bypasses.
+- Coverage is measured (100% of lines, 99.05% of branches, `--only coverage` at commit 96c4621) but not yet
+  part of CI. The branches missed are the test-mode arms of the clock muxes and reset bypasses.
 - Hold on the lane's scan shift paths misses by 43.5 ps after its clock tree.
 - The scan capture mode (test mode with both roots on ``scan_clk``) is constrained but not yet timed.
 - Routing, extraction, power, IR drop, DRC and LVS have not been run at either level.
