@@ -46,8 +46,8 @@ records are in `runs/`.
 | `constraints/` | One SDC a level, mode chosen by `SIGNOFF_MODE` (`func`, `scan_shift`, `scan_capture`, `mbist`) |
 | `flow/` | ORFS settings by level and the project's Tcl hooks: floorplan, pins, macros, grid, taps, scan, repair |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
-| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, layout picture |
-| `tests/` | Inputs that the checks must reject (`tests/cases/`) and the four-state simulation bench |
+| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan shift flush, layout picture |
+| `tests/` | Inputs that the checks must reject (`tests/cases/`), and the benches of the four-state and scan shift simulations |
 | `doc/` | Specification, interface note, integration notes, design review |
 | `runs/` | Run table and records |
 
@@ -74,5 +74,7 @@ floorplan check with its failing case.
 - Hold on the lane's scan shift paths misses by 43.5 ps after its clock tree.
 - The scan capture mode (test mode with both roots on ``scan_clk``) is constrained but not yet timed.
 - Routing, extraction, power, IR drop, DRC and LVS have not been run at either level.
-- Clock skew, clock-buffer density, the scan shift simulation and flat timing across both levels are not
-  measured yet.
+- The first scan shift flush of the placed lane (`scripts/scan_shift.sh` on `3_place.odb`, Verilator with the
+  kit's cell models) shows no fixed delay from `scan_in` to `scan_out` on any of the four chains. The cause,
+  in the chains or in the simulation set-up, is not found yet, and the item stands in `signoff/pending`.
+- Clock skew, clock-buffer density and flat timing across both levels are not measured yet.
