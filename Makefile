@@ -120,6 +120,7 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' run
+	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair run
 	$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF
@@ -177,7 +178,7 @@ signoff-function-top:
 	signoff run signoff/syenite_fp.toml --only $(FUNCTION_CHECKS),coverage --out build/ci/syenite_fp
 
 signoff-function-lane:
-	signoff run signoff/fp_lane.toml --only $(FUNCTION_CHECKS) --out build/ci/fp_lane
+	signoff run signoff/fp_lane.toml --only $(FUNCTION_CHECKS),coverage --out build/ci/fp_lane
 
 # Four-state reset simulation in Icarus, and a design with an unreset valid that it must reject
 four-state:

@@ -15,14 +15,15 @@ lef = "build/flow/results/asap7/fp_lane/base/fp_lane.lef"
 gds = "build/flow/results/asap7/fp_lane/eco/6_final.gds"
 lib = { slow = "build/flow/results/asap7/fp_lane/base/fp_lane_slow.lib", typical = "build/flow/results/asap7/fp_lane/base/fp_lane_typical.lib", fast = "build/flow/results/asap7/fp_lane/base/fp_lane_fast.lib" }
 
-# A partial run can judge another database: signoff run ... -D odb=X.odb
+# A partial run can judge another database: signoff run ... -D odb=X.odb -D gds=X.gds
 [vars]
 odb = "build/flow/results/asap7/syenite_fp/eco/6_final.odb"
+gds = "build/flow/results/asap7/syenite_fp/eco/6_final.gds"
 
 [files]
 synth = "build/flow/results/asap7/syenite_fp/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/flow/results/asap7/syenite_fp/eco/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"

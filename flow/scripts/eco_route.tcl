@@ -55,7 +55,9 @@ global_route -end_incremental
 # The router can stop on a pin without an access point (DRT-1231) in its second optimization round, on a net
 # that the changes did not touch, beside a new cell. On the third top, destroying that net's wires and routing
 # again only moved the fault to another pin in each of four rounds, so after the first such stop every signal
-# wire is destroyed and the whole design is routed again on its guides.
+# wire is destroyed and the whole design is routed again on its guides. The router keeps its own copy of the
+# design between calls, with the first attempt's wires in it, so this second call reports markers against
+# wires that are gone; the top's recipe then runs route_repair.tcl in a new session.
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

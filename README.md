@@ -54,7 +54,7 @@ lane's final database.
 | Lane clock skew | 80 ps | 52.2 ps at SS, 46.8 ps at FF | `make own-skew`, lane part |
 | Clock-buffer density in 20 x 20 um windows | 3 times the mean | lane 4.41 times, at (25.5, 75.3) um | `make own-clock-buffer-density`, lane part |
 | Scan chains | at most 1,500 flops | lane 4 x 841; top 5 x 1,451 or 1,452 and 1 x 54 | flow logs (FLW-0933) |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 100% branches | lane sign-off; the top's coverage runs in CI |
+| Coverage of the RTL | 90% of lines and branches | 100% lines, 100% branches | lane sign-off; the coverage of both levels runs in CI |
 | Mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 100% | lane sign-off |
 | Top global route | no overflow | 0 (1,808 before the delay cells) | `make top-final` flow, global route |
 | Top detailed route, DRC, LVS | clean | 0 router violations; DRC and LVS pass | top sign-off run below |
@@ -133,7 +133,7 @@ counts as signed off.
 ## Tests
 
 The test command is `make test`, which `.ci/run` calls. It runs the function checks of both levels
-(`signoff run ... --only lock,design,bench,mutants`, with coverage at the top), the four-state reset simulation
+(`signoff run ... --only lock,design,bench,mutants,coverage`), the four-state reset simulation
 and its failing case, the lane flow through global placement, `signoff run --early` on the placed lane and the
 synthesized top, and the floorplan check with its failing case.
 
