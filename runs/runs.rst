@@ -209,6 +209,14 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - 0 router violations; IR 2.578% VDD, 2.735% VSS (1.605% and 1.526% with the lanes' load spread); DRC and LVS not run
      - 828.528 x 334.8 um
+   * - same layout, ECO stage (10 threads; the ECO route stopped on DRT-1231 and its in-session reroute kept 2,772 markers) and route repair session, sign-off (whole run)
+     - GDS; whole run, SIGNOFF FAIL on four stale pending rows, OPEN once they were renewed
+     - -33.2
+     - -535
+     - -1.7 (SS, func); -5.3 (FF, func); -236.8 (scan modes, rst_n port path)
+     - 0
+     - 0 router violations, DRC (565 of 2,822 windows) and LVS pass; IR 2.578% VDD, 2.735% VSS (1.607% and 1.527% spread)
+     - 828.528 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
-placement and clock tree* and *syenite_fp IR drop*.
+placement and clock tree*, *syenite_fp IR drop* and *syenite_fp ECO stage and whole run*.

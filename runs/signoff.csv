@@ -15,3 +15,20 @@ fp_lane,setup_slack_ns,0.00644
 fp_lane,synth_cells,46078
 fp_lane,timed_endpoints,30362
 fp_lane,wire_length_um,209543
+syenite_fp,bench_ray_latency_cycles,77
+syenite_fp,bench_result_interval_cycles,32
+syenite_fp,bench_virus_end_ns,19369.6
+syenite_fp,bench_virus_start_ns,19355.3
+syenite_fp,cell_area_um2,5872.5
+syenite_fp,core_area_um2,276581
+syenite_fp,die_area_um2,277391
+syenite_fp,excepted_endpoints,494
+syenite_fp,exceptions,9
+syenite_fp,hold_slack_ns,-0.23679
+syenite_fp,max_delays_ns,0.893
+syenite_fp,period_ns,0.893
+syenite_fp,power_mw,544.654
+syenite_fp,setup_slack_ns,-0.033243
+syenite_fp,synth_cells,24039
+syenite_fp,timed_endpoints,68754
+syenite_fp,wire_length_um,620925

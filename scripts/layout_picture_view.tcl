@@ -15,8 +15,15 @@ if {[info exists ::env(LAYOUT_ROUTING)]} {
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible true
 }
+# LAYOUT_HIDE_LAYERS hides layers by name, such as a top's supply straps over its blocks
+if {[info exists ::env(LAYOUT_HIDE_LAYERS)]} {
+  foreach layer $::env(LAYOUT_HIDE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# About 600 pixels across the die
+# LAYOUT_PIXELS across the die, 600 unless set
+set pixels [expr {[info exists ::env(LAYOUT_PIXELS)] ? $::env(LAYOUT_PIXELS) : 600}]
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 600.0}] $::env(LAYOUT_PNG)
+save_image -resolution [expr {$width / double($pixels)}] $::env(LAYOUT_PNG)

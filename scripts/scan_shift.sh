@@ -62,6 +62,11 @@ for vt in R L SL; do
 module SDFHx${drive}_ASAP7_75t_$vt (output reg QN, input D, SE, SI, CLK);
   always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
+EOF_MODEL
+  done
+  # Every clock gate of the kit, since the top's tree copies its gates as ICGx5
+  for drive in 1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do
+    cat >> "$out/cells_$vt.v" <<EOF_MODEL
 module ICGx${drive}_ASAP7_75t_$vt (output GCLK, input ENA, SE, CLK);
   reg open;
   always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;

@@ -1,0 +1,127 @@
+syenite_fp ECO stage and whole run
+==================================
+
+The third routed top (flow scripts of commit 04ce278 with the global-route change of the next commit, and the
+rebuilt lane) went through the ECO stage of ``make top-eco`` at commit 243b592 on 10 threads: sign-off's own
+parasitics of the routed top (``--only parasitics``), ``flow/scripts/top_eco.tcl``, then
+``flow/scripts/route_repair.tcl``, the flow's final report and GDS. The whole ``signoff run
+signoff/syenite_fp.toml -j 10 --record`` then judged the result (47 min).
+
+ECO edits
+---------
+
+From ``build/flow/logs/asap7/syenite_fp/eco/6_eco.log``::
+
+   worst slack max -59.89
+   worst slack min -50.71
+   [INFO FLW-0985] Port clk buffered.
+   [INFO FLW-0985] Port scan_clk buffered.
+   [INFO FLW-0993] u_lane0_clock_delay9469 in front of u_lane0/clk is now a BUFx12f.
+   ... (one for each lane)
+   [INFO FLW-0978] Hold round 1: 769 endpoints under 5.0 ps, 769 delay cells placed.
+   [INFO FLW-0978] Hold round 2: 25 endpoints under 5.0 ps, 25 delay cells placed.
+   worst slack max -11.75
+   worst slack min 5.03
+   [INFO FLW-0992] Scan capture hold round 1: 33 endpoints take a delay cell, 0 cannot.
+   ... (168 delay cells in 7 rounds)
+   [INFO FLW-0961] 987 cells new or resized, 2 cells of another threshold voltage.
+
+Routing after the edits
+-----------------------
+
+The router stopped in its first optimization round, 30% through, on a pin that the edits did not touch::
+
+   [ERROR DRT-1231] Pin column\[1\].queue\[0\].u_queue/entry\[0\].contents\[86\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0998] The route stopped (DRT-1231): every signal wire is destroyed and the design is routed again.
+
+No new cell stands next to that flop (checked on the database before and after the edits). The second route
+in the same session fell to 2,772 markers in five rounds and then kept exactly that number, each round taking
+under a second, through round 64 (34 min in all). The routing check of a partial run on that database
+(``--only routing``, its own ``--out``) read it afresh and found one fault::
+
+   FAIL  routing      5 of 6 items passed, 696 s
+        fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_lane1 and lane_res_data[786] at 408.222 104.016 um
+
+So the 2,772 markers lay against wires of the first attempt. The router keeps its own copy of the design
+between calls, and destroying wires in the database doesn't remove them there. ``route_repair.tcl`` loads the
+routed database in a session of its own and runs ``detailed_route`` once more. It keeps every clean wire:
+the first two rounds walk the whole die (about 9 min each) and still show the M6 short at the lane's pin on
+its east edge, and the third round (on the guides' tiles) clears it::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The session took 18 min of routing on 10 threads.
+
+Whole run
+---------
+
+``signoff run signoff/syenite_fp.toml -j 10 --record`` on ``eco/6_final.odb`` and ``eco/6_final.gds``,
+build/signoff/syenite_fp/report.json, ended in SIGNOFF FAIL before the pending rows were renewed. Its only
+failures were the four rows that no longer fail (the functional hold at TT, the port buffers and the record
+row), and each other miss stood under a pending row with an older figure. Passed: lock, size, placement,
+structure, design, equiv, grid, bench, parasitics, corners, crossings, macros, coverage, gatesim, power,
+exceptions, sdc, rtl, lvs, routing, mutants, drc (565 of the die's 2,822 windows, no judged marker), levels
+and goals. Misses, each now in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO stage
+     - After it
+   * - setup, ``func`` and ``mbist``, SS
+     - -59.9 ps, 31 endpoints
+     - -33.2 ps, 41 endpoints, input port ``ray_data[20]`` into column 0's skid register
+   * - hold, ``func``, SS / TT / FF
+     - -25.6 / -37.2 / -50.7 ps (900 endpoints at FF)
+     - -1.7 ps (1 endpoint) / met / -5.3 ps (5 endpoints)
+   * - hold, scan modes, SS
+     - -281.8 ps, core acknowledge into the APB synchronizer
+     - -236.8 ps, 20 endpoints, ``rst_n`` into ``u_core_flag_sync``'s first stage
+   * - port skew, ``clk`` at SS
+     - 75.7 ps
+     - 73.4 ps (limit 44.65 ps), 134 of 550 port registers
+   * - clock slew at TT
+     - 60.65 ps, 2 pins
+     - 61.6 ps, the same 2 pins
+   * - slew
+     - 55 pins at SS, 1.29 ns at ``u_pclk_mux/_4_``
+     - 4 pins at SS, 1.36 ns at ``u_pclk_mux/_4_``
+   * - port buffers
+     - ``scan_clk``
+     - met
+   * - crossings, ``func`` and ``mbist``
+     - clk to pclk into a scan input of ``u_apb/prdata``
+     - the same, ``u_apb/prdata[20]``
+   * - IR drop (``tool:`` rows)
+     - 2.578% VDD, 2.735% VSS
+     - unchanged
+
+Power is 544.65 mW (macros 514.1 mW, clock 28.3 mW); wire 620,925 um; 0 router violations; LVS passes.
+
+The pclk mux's output gate ``u_pclk_mux/_4_`` stands at (410.4, 80.7) um, in the middle of the die, while
+the inverter and AND gate that drive its A2 and B pins stand at the west edge: about 410 um of wire each. The
+mux cells are dont_touch from the tree step on, so neither repair touched those nets. The scan-mode hold on
+``rst_n`` is a port path, which the ECO's scan capture step (register to register on ``scan_clk``) does not
+cover.
+
+Own checks on this top
+----------------------
+
+Run with ``make own-flat-timing own-skew own-scan-shift own-slvt-share own-clock-buffer-density
+own-utilization own-ir-sum own-ir-spread`` on the whole run's layout and parasitics:
+
+- Flat timing: func and mbist setup -59.3 ps at SS, on a path from a top queue's head register (clock at
+  1,253 ps) through two of the top's hold cells into lane 4's tile-path register (clock at 1,103 ps); hold
+  -78.3 ps at FF; scan_shift and scan_capture hold -152.9 and -171.9 ps at FF; setup of the scan modes met.
+- Skew across levels: 153.8 ps at SS and 105.9 ps at FF (limit 100), against 350.5 and 297.0 ps on the first
+  routed top. The lane alone: 52.2 and 46.8 ps.
+- Scan flush: 38 chains, 34,225 flops, none broken. The first attempt failed to build, because the bench's
+  clock gate models covered drives 1 to 4 and the top's tree copies its gates as ICGx5; the models now cover
+  every drive of the kit.
+- SLVT share of the top: 10.17% of cells. Clock-buffer density of the top: 7.55 times the mean at
+  (10.5, 155.3) um, the balance delay cells at the west end of the spine.
+- IR with the lanes' power spread over their straps: VDD 1.607% (limit 1.6%), VSS 1.527%. IR of both levels
+  at 1.25 times: VDD 4.01%, VSS 4.20% (limit 3%).

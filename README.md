@@ -17,13 +17,12 @@ written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the lane'
 **Status: the lane is signed off; the top is not.** The lane's whole `signoff run --record` ends in
 SIGNOFF PASS, and a rebuild of the lane from an empty build folder with the committed flow (`make
 lane-abstract NUM_CORES=6`) gave the same layout figures, and again SIGNOFF PASS with 29 checks passed. The
-top's last whole run (on its first routed layout) ends in SIGNOFF FAIL; its misses are listed in
-`signoff/pending`. The top has since been routed twice more; the third layout (flow scripts of commit
-04ce278 with the global-route change of the next commit) copies each clock gate to its leaf nets, balances
-every register to within one buffer of a common arrival, buffers the `test_mode` net and takes a denser M8
-and M9 grid. It routed globally without overflow and in detail with 0 violations (29 min on 12 threads).
-Partial runs on it before its ECO stage are in the second table below. Its ECO stage and a whole run have not
-been completed.
+top's third routed layout, after its ECO stage (`make top-eco` at commit 243b592), has had a whole `signoff
+run --record`: 24 checks pass, among them DRC, LVS, routing, power, gatesim and mutants, and the misses in
+slack, clocks, electrical, constrained and ir are listed in `signoff/pending`, so the top stays open (the
+record is `runs/syenite_fp_eco.rst`). The worst of them are setup -33.2 ps at SS on input ports, hold
+-236.8 ps in the scan modes on the `rst_n` port path, port skew 73.4 ps against 44.65 ps, and the sign-off IR
+figure, which is a fault of the command (see below).
 
 The RTL is frozen (see *RTL freeze* in the specification). Later RTL changes need a reason from a report, a
 review or a failing test.
@@ -54,39 +53,51 @@ lane's final database.
 | Lane clock skew | 80 ps | 52.2 ps at SS, 46.8 ps at FF | `make own-skew`, lane part |
 | Clock-buffer density in 20 x 20 um windows | 3 times the mean | lane 4.41 times, at (25.5, 75.3) um | `make own-clock-buffer-density`, lane part |
 | Scan chains | at most 1,500 flops | lane 4 x 841; top 5 x 1,451 or 1,452 and 1 x 54 | flow logs (FLW-0933) |
-| Coverage of the RTL | 90% of lines and branches | 100% lines, 100% branches | lane sign-off; the coverage of both levels runs in CI |
-| Mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 100% | lane sign-off |
-| Top global route | no overflow | 0 (1,808 before the delay cells) | `make top-final` flow, global route |
-| Top detailed route, DRC, LVS | clean | 0 router violations; DRC and LVS pass | top sign-off run below |
-| Top setup, SS, `func` | 0 | -31.8 ps on 98 endpoints | top sign-off run, before its ECO stage |
-| Top hold, `func` | 0 | -74.4 ps (SS), 142 endpoints at FF | same run |
-| Top hold, scan modes | 0 | -1.03 ns, APB tree against the core tree | same run |
-| Top IR drop, workload power | 1.6% a rail | VDD 4.45%, VSS 5.50% | same run |
-| Top power in the virus window | none | 521 mW (lanes 8 x 64.26 mW) | same run, ir log |
-| Skew across levels, flat | 100 ps | 350.5 ps at SS, 297.0 ps at FF | `make own-skew`, flat part, first routed top with the signed-off lane |
-| Flat timing of the whole hierarchy | 0 | func setup -29.3 ps (SS), hold -86.5 ps (FF); scan modes hold -822 ps (FF) | `make own-flat-timing`, same netlists |
-| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 6.35%, VSS 7.65% | `make own-ir-sum`, lane run and the top's first whole run |
-| Scan flush, routed netlists | every chain repeats its input | lane 4 chains, 3,364 flops; top with its lanes 38 chains, 34,225 flops | `make own-scan-shift`, first routed top |
+| Coverage of the RTL | 90% of lines and branches | lane 100% lines, 100% branches; top 100% lines, 99.05% branches | lane sign-off and top whole run; the coverage of both levels runs in CI |
+| Mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 100%; top 90% and 90% | lane sign-off and top whole run |
+| Top global route | no overflow | 0 (30 congestion iterations; 5 with 10) | `make top-final` flow, global route, third top |
+| Top detailed route, DRC, LVS | clean | 0 router violations; DRC (565 of 2,822 windows) and LVS pass | top whole run |
+| Top setup, SS, `func` and `mbist` | 0 | -33.2 ps on 41 endpoints, input ports into column 0's skid registers | same run |
+| Top hold, `func` | 0 | -1.7 ps at SS (1 endpoint), met at TT, -5.3 ps at FF (5 endpoints) | same run |
+| Top hold, scan modes | 0 | -236.8 ps at SS, `rst_n` into the first stage of `u_core_flag_sync` (20 endpoints) | same run |
+| Top port skew, `clk` at SS | 44.65 ps | 73.4 ps, 134 of 550 port registers (column 0's late) | same run |
+| Top clock slew at TT | 60 ps | 61.6 ps on 2 of 7,313 clock pins | same run |
+| Top slew | 320 ps | 1.36 ns on 4 pins inside the pclk mux (`u_pclk_mux/_4_` A2 and B) | same run |
+| Top IR drop, workload power (sign-off) | 1.6% a rail | VDD 2.578%, VSS 2.735%, at lane centres (a fault of the command, below) | same run |
+| Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 1.607% at the west end of the spine, VSS 1.527% | `make own-ir-spread` |
+| Top power in the virus window | none | 544.65 mW (lanes 514.1 mW, clock 28.3 mW) | top whole run |
+| Skew across levels, flat | 100 ps | 153.8 ps at SS, 105.9 ps at FF | `make own-skew`, flat part |
+| Flat timing of the whole hierarchy | 0 | func setup -59.3 ps (SS), hold -78.3 ps (FF); scan modes hold -171.9 ps (FF) | `make own-flat-timing` |
+| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 4.01%, VSS 4.20% | `make own-ir-sum` |
+| SLVT share, top | at most 35% | 10.17% of cells | `make own-slvt-share`, top part |
+| Clock-buffer density, top | 3 times the mean | 7.55 times, at (10.5, 155.3) um, the balance delay cells at the west end of the spine | `make own-clock-buffer-density`, top part |
+| Scan flush, routed netlists | every chain repeats its input | lane 4 chains, 3,364 flops; top with its lanes 38 chains, 34,225 flops | `make own-scan-shift` |
 
-The top rows above come from its first whole run (build/signoff/syenite_fp/report.json) on the top routed
-with the flow scripts of commit 8f1fcba and the lane of commit a9e9104, before the top's ECO stage. The third
-routed top (flow scripts of commit 04ce278 and the next, with the rebuilt lane; no ECO stage) was judged by
-partial runs with their own `--out`, `signoff run signoff/syenite_fp.toml --only slack,clocks,electrical` and
-`--only power,ir`, each with `-D odb=` its `6_final.odb`:
+The top rows above come from the whole run `signoff run signoff/syenite_fp.toml -j 10 --record`
+(build/signoff/syenite_fp/report.json) on the third routed top after its ECO stage (`make top-eco` at
+commit 243b592; flow scripts of commit 04ce278 with the global-route change of the next commit, and the
+rebuilt lane), and from the own checks named in the last column on that run's layout and parasitics. The same
+layout before its ECO stage was judged by partial runs with their own `--out` (`--only
+slack,clocks,electrical` and `--only power,ir`, each with `-D odb=` its `6_final.odb`):
 
-| Target | Limit | Measured, third top | Second top |
+| Target | Limit | After the ECO stage | Before it |
 |---|---|---|---|
-| Top global and detailed route | no overflow, no violations | 0 and 0 | 0 and 0 |
-| Top setup, SS, `func` | 0 | -59.9 ps on 31 endpoints, lane result valid into a merge gate's copy | -151.8 ps |
-| Top hold, `func` | 0 | -25.6 ps (SS), -37.2 ps (TT), -50.7 ps (FF, 900 endpoints) | -11.0, -16.9, -25.9 ps |
-| Top hold, scan modes | 0 | -281.8 ps (SS), core acknowledge into the APB synchronizer | -190.6 ps |
-| Top port skew, `func` | 44.65 ps | 75.7 ps at SS (column 0's input registers late), TT and FF pass | SS passes, 57.6 ps at FF |
-| Top clock slew at typical | 60 ps | 60.65 ps, 2 of 7,313 clock pins | 191.3 ps, 200 pins |
-| Top slew | 320 ps | 1.29 ns inside the pclk mux (`u_pclk_mux/_4_`); the `test_mode` net passes | 5.37 ns on the `test_mode` net |
-| Top IR drop, workload power (sign-off) | 1.6% a rail | VDD 2.578%, VSS 2.735%, at lane centres | 2.99%, 3.42% |
-| Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 1.605%, VSS 1.526% (`make own-ir-spread`) | not run |
-| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 4.01%, VSS 4.20% from the sign-off figures (`make own-ir-sum`) | not run |
-| Top power in the virus window | none | 544.6 mW (lanes 514.1 mW, clock 28.2 mW) | 523 mW |
+| Top setup, SS, `func` | 0 | -33.2 ps, 41 endpoints | -59.9 ps on 31 endpoints, lane result valid into a merge gate's copy |
+| Top hold, `func` | 0 | -1.7 ps (SS), met (TT), -5.3 ps (FF) | -25.6 ps (SS), -37.2 ps (TT), -50.7 ps (FF, 900 endpoints) |
+| Top hold, scan modes | 0 | -236.8 ps, `rst_n` port path | -281.8 ps, core acknowledge into the APB synchronizer |
+| Top port skew, `func`, SS | 44.65 ps | 73.4 ps | 75.7 ps |
+| Top clock slew at typical | 60 ps | 61.6 ps, 2 pins | 60.65 ps, 2 pins |
+| Top slew | 320 ps | 1.36 ns, 4 pins at SS | 1.29 ns, 55 pins at SS |
+| Top port buffers | every port | met | `scan_clk` bare |
+| Top IR drop (sign-off) | 1.6% a rail | VDD 2.578%, VSS 2.735% | the same |
+| Top power in the virus window | none | 544.65 mW | 544.6 mW |
+
+The ECO stage buffers the bare clock ports, makes each lane's last clock pad buffer a BUFx12f, repairs setup
+and hold with sign-off's parasitics (987 cells new or resized) and puts 168 delay cells on scan capture paths.
+Its detailed route stopped on a pin without an access point (DRT-1231); the route that follows in the same
+session kept 2,772 markers against wires of its first attempt, which the router still held, while the
+database had one short. A route repair session of its own (`flow/scripts/route_repair.tcl`) cleared it
+(`runs/syenite_fp_eco.rst`).
 
 The IR analysis of `signoff` draws each hardened lane's power at the middle of each of the lane's M6 supply
 straps, so that 92 mA a lane flow along the straps into one column at the lane's centre, where the worst drop
@@ -98,9 +109,11 @@ spine, not at a lane.
 
 ![Routed top](doc/images/syenite_fp_routed.png)
 
-*The third routed top (828.528 x 334.8 um), mostly hidden under its M8 and M9 straps (2 um on a 6.25 um pitch)
-over the eight lanes. The picture is
-written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the top's `6_final.odb`.*
+*The third routed top after its ECO stage (828.528 x 334.8 um) with its M8 and M9 straps and the V7 and V8
+cuts hidden: eight lanes in two rows of four with their M6 straps and the top's M7 straps over them, the spine
+between the rows and its routing, and the channels between the columns. The picture is written by
+`scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`, `LAYOUT_HIDE_LAYERS="V7 M8 V8 M9"` and
+`LAYOUT_PIXELS=1200`) from the top's `eco/6_final.odb`.*
 
 ![Top after its clock tree](doc/images/syenite_fp_cts.png)
 
@@ -147,28 +160,32 @@ runs outside CI.
 
 ## Open items
 
-Each miss below stands in `signoff/pending` with its figure.
+Each miss below stands in `signoff/pending` with its figure, from the top's whole run on its third routed
+layout after the ECO stage unless it says otherwise.
 
-- Top ECO stage. On the third top it reached setup -11.8 ps and hold +5.0 ps in the functional mode with
-  sign-off's parasitics (987 cells new or resized), and the scan capture step put delay cells on 33
-  endpoints, before routing. Its detailed route then stopped on a pin without an access point (DRT-1231)
-  next to new cells in the second optimization round; destroying that net's wires and routing again moved the
-  fault to another scan pin in each of four rounds. The stage now destroys every signal wire after such a
-  stop and routes the whole design again on its guides; that version had not finished when this state was
-  recorded, so the top has no ECO database yet.
-- No whole `signoff run` of the third top, so no DRC, LVS, routing or structure figures for it.
-- Top setup: -59.9 ps on 31 enables of the merges' gate copies. The merge's skid registers lie in two groups
-  about 180 um apart under one leaf net, so its copy still clocks about 270 ps ahead of them. Copies by
-  cluster of registers, not by net, are the next step (`runs/syenite_fp_clock_tree.rst`).
-- Top hold: -50.7 ps at FF in the functional mode and -281.8 ps in the scan modes, before the ECO stage.
-- Top port skew at SS: 75.7 ps. Registers balanced with delay buffers keep their delay in the extracted
-  layout while wire-dominated branches come out faster than the placement estimate.
-- Top IR: the sign-off figure (2.58%, 2.73%) is set by the command's point load at each lane strap's middle
-  (a `tool:` row); the own spread-load run reads 1.605% VDD at the west end of the spine, just over 1.6%.
-- Top slew inside the pclk mux (1.29 ns), and 2 clock pins at 60.65 ps against 60 ps.
-- Flat timing, skew across levels and the scan flush were run on the first routed top only.
+- Top setup: -33.2 ps at SS on 41 endpoints, input ports into column 0's skid registers. The port registers'
+  clock arrivals spread from 1.09 to 1.21 ns (port skew 73.4 ps against 44.65 ps), and an early one loses
+  setup on a port path that carries three hold cells (about 350 ps). The port
+  registers need their own balance group in the tree step.
+- Top hold in the scan modes: -236.8 ps at SS on 20 endpoints, `rst_n` into the first stage of the core flag
+  synchronizer. The ECO's scan capture step repairs register-to-register paths on `scan_clk` and not port
+  paths.
+- Top functional hold: -1.7 ps at SS (1 endpoint) and -5.3 ps at FF (5 endpoints into lane 5's pins).
+- Top slew inside the pclk mux: its output gate `u_pclk_mux/_4_` stands in the middle of the die, about 410 um
+  from the inverter and AND gate that drive its A2 and B pins (1.36 ns); the mux cells are dont_touch from
+  the tree step on, so no repair buffered those nets. Two clock pins at 61.6 ps against 60 ps at TT.
+- Crossing: a scan chain runs from a `clk` register into `u_apb/prdata[20]`'s scan input, a clk to pclk path
+  with no bound in the functional and mbist modes. Chains need stitching within one clock domain.
+- Top IR: the sign-off figure (2.578%, 2.735%) is set by the command's point load at each lane strap's middle
+  (a `tool:` row); the own spread-load run reads 1.607% VDD at the west end of the spine, just over 1.6%, and
+  both levels at 1.25 times sum to 4.01% and 4.20% against 3%.
+- Flat timing and skew across levels: func setup -59.3 ps at SS on a top queue into a lane through two of the
+  top's hold cells, hold -78.3 ps at FF and up to -171.9 ps in the scan modes; skew 153.8 ps at SS and
+  105.9 ps at FF against 100 ps.
 - Clock-buffer density: lane 4.41 times the mean in the window of the stepper, interpolator and tile-path
-  clock gates and their roots; the first routed top 6.34 times beside the clock muxes.
+  clock gates and their roots; the top 7.55 times at the balance delay cells at the west end of the spine.
+- `make signoff` has not been run end to end from a clean checkout; each of its stages has been run on its own
+  (the lane rebuild, `make top-final`'s steps, `make top-eco`'s steps, both whole runs and the own checks).
 - Mutant survivors: at the top, the test-mode reset bypasses, the MBIST down-count address bit and one BIST
   compare enable at reset; in the lane, the exponential unit's busy condition. Both levels pass the bars.
 - The fakeram views are typical only, so every timing and power figure is an estimate.
