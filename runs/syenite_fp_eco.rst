@@ -125,3 +125,19 @@ own-utilization own-ir-sum own-ir-spread`` on the whole run's layout and parasit
   (10.5, 155.3) um, the balance delay cells at the west end of the spine.
 - IR with the lanes' power spread over their straps: VDD 1.607% (limit 1.6%), VSS 1.527%. IR of both levels
   at 1.25 times: VDD 4.01%, VSS 4.20% (limit 3%).
+
+Weaknesses found in a trial
+---------------------------
+
+A trial of a larger ECO on the same layout (not part of the layout above, and not committed) buffered the
+two long inputs of ``u_pclk_mux/_4_`` (483 and 475 um, four BUFx4 each), raised the hold margin from 5 to
+10 ps (1,110 delay cells) and timed the inputs in the scan capture step as the test modes do (127 delay
+cells); 1,270 cells in all. It showed two faults of the stage:
+
+- The ECO route stopped on the same SE pin as above, and the route repair session, reading the database
+  afresh, stopped too, on DRT-1231 at ``column[2].queue[0].u_queue/entry[2].contents[91]$_DFF_P_/SE`` in its
+  first round. A new session therefore does not cure a pin without an access point; the cause of the lost
+  access points on these SE pins is not found.
+- OpenSTA can neither unset an input delay that has a reference pin (the sign-off SDC helper refuses it) nor
+  time the design after the clock of such a delay is deleted (a crash in the next timing update). A scan
+  capture step that times ports must keep its clock.
