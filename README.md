@@ -19,8 +19,10 @@ SIGNOFF PASS, and a rebuild of the lane from an empty build folder with the comm
 lane-abstract NUM_CORES=6`) gave the same layout figures, and again SIGNOFF PASS with 29 checks passed. The
 top's third routed layout, after its ECO stage (`make top-eco` at commit 243b592), has had a whole `signoff
 run --record`: 24 checks pass, among them DRC, LVS, routing, power, gatesim and mutants, and the misses in
-slack, clocks, electrical, constrained and ir are listed in `signoff/pending`, so the top stays open (the
-record is `runs/syenite_fp_eco.rst`). The worst of them are setup -33.2 ps at SS on input ports, hold
+slack, clocks, electrical, constrained and ir are listed in `signoff/pending`. The run ended in SIGNOFF FAIL
+only on four pending rows that no longer failed; with the rows renewed, `--only
+slack,clocks,electrical,constrained,power,ir,record` (its own `--out`) reads OPEN on each of them, so the top
+stays open (the record is `runs/syenite_fp_eco.rst`). The worst of them are setup -33.2 ps at SS on input ports, hold
 -236.8 ps in the scan modes on the `rst_n` port path, port skew 73.4 ps against 44.65 ps, and the sign-off IR
 figure, which is a fault of the command (see below).
 
