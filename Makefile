@@ -1,15 +1,19 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Runs repeat exactly only at a fixed thread count, so each level's flow has its own. The lane's whole run
+# goes beside the top's layout.
+LANE_CORES ?= 6
+TOP_CORES ?= 8
+LANE_SIGNOFF_THREADS ?= 4
 WORK := $(CURDIR)/build/flow
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the whole list goes on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ORFS runs one step at a time, because its rules for the SDC copies break under a parallel make.
-ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_ARGS)
-LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fp_lane/config.mk
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/syenite_fp/config.mk
+LANE = $(ORFS) NUM_CORES=$(LANE_CORES) DESIGN_CONFIG=$(CURDIR)/flow/fp_lane/config.mk
+TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/syenite_fp/config.mk
 
 LANE_RESULTS = $(WORK)/results/asap7/fp_lane/base
 LANE_LOGS = $(WORK)/logs/asap7/fp_lane/base
@@ -40,7 +44,7 @@ lane-timing: lane-dp
 	for mode in func mbist; do \
 	  SIGNOFF_MODE=$$mode FLOW_SDC=constraints/fp_lane.sdc TIMING_DB=$(LANE_RESULTS)/3_place.odb \
 	  SLOW_LIB_FILES="$$($(LANE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/placed_timing.tcl > $(WORK)/fp_lane_timing_$$mode.rpt \
+	  openroad -no_init -exit -threads $(LANE_CORES) scripts/placed_timing.tcl > $(WORK)/fp_lane_timing_$$mode.rpt \
 	  || exit 1; \
 	done
 
@@ -75,7 +79,7 @@ lane-eco: lane-final
 
 # The top's views of the routed lane, one corner a session
 LANE_VIEW = LANE_VIEW=1 FLOW_SDC=constraints/fp_lane.sdc VIEW_DB=$(LANE_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
-  VIEW_LEF=$(LANE_RESULTS)/fp_lane.lef openroad -no_init -exit flow/scripts/lane_views.tcl
+  VIEW_LEF=$(LANE_RESULTS)/fp_lane.lef openroad -no_init -exit flow/scripts/block_views.tcl
 
 lane-abstract: lane-eco
 	VIEW_LIB=$(LANE_RESULTS)/fp_lane_slow.lib \
@@ -138,10 +142,10 @@ top-eco: top-final
 # Whole runs write to build/signoff/NAME, where the top's run finds the lane's. The IR run of the lane's grid
 # before the hot-spot fix judges a copy of the final database with the old grid.
 lane-signoff: lane-abstract
-	signoff run signoff/fp_lane.toml
+	signoff run signoff/fp_lane.toml -j $(LANE_SIGNOFF_THREADS)
 
 top-signoff: top-eco
-	signoff run signoff/syenite_fp.toml
+	signoff run signoff/syenite_fp.toml -j $(TOP_CORES)
 
 lane-grid-before: lane-eco
 	GRID_DB=$(LANE_ECO_RESULTS)/6_final.odb GRID_OUT=$(WORK)/fp_lane_grid_before.odb \
@@ -149,11 +153,11 @@ lane-grid-before: lane-eco
 	signoff run signoff/fp_lane.toml --only power,ir -D odb=$(WORK)/fp_lane_grid_before.odb \
 	  --out build/signoff/fp_lane.grid_before
 
-# Every level from a clean checkout to GDS, both whole runs and the project's own checks. A level's run
-# that fails stops nothing else, and make reports it at the end.
+# Every level from a clean checkout to GDS, both whole runs, the project's own checks, the hand-off views,
+# which take sign-off's parasitics, the power-virus activity and the size table. A level's run that fails stops nothing else, and make reports it at the end.
 signoff:
-	$(MAKE) -k lane-signoff top-signoff lane-grid-before
-	$(MAKE) -k -j4 own-checks own-cases
+	$(MAKE) -k -j3 lane-signoff top-signoff lane-grid-before
+	$(MAKE) -k -j4 own-checks own-cases views pin-order-case activity activity-case size-table
 
 # CHECKS
 $(WORK)/fp_lane.settings: flow/common.mk flow/fp_lane/config.mk
@@ -213,7 +217,44 @@ flow-checks:
 test: four-state four-state-cases gcell-border-cases
 	$(MAKE) -j3 -O signoff-function-top signoff-function-lane flow-checks
 
+# POWER-VIRUS ACTIVITY
+# The RTL's activity over the workload run's power window, as SAIF and VCD, and its summary in doc/. The
+# bench is built once, from the sources that sign-off reads.
+ACTIVITY = build/activity
+ACTIVITY_SOURCES = design.json signoff/syenite_fp.toml tests/four_state/icg_model.v scripts/activity_main.cpp \
+  $(shell python3 -c "import json; design = json.load(open('design.json')); print(' '.join(design['files'] + design['bench']['files']))") \
+  tb/fakeram_256x64.sv tb/fakeram_256x128.sv
+
+$(ACTIVITY)/obj/bench: $(ACTIVITY_SOURCES)
+	scripts/activity.sh build $(ACTIVITY)/obj
+
+activity: $(ACTIVITY)/obj/bench
+	scripts/activity.sh run $(ACTIVITY)/obj/bench $(ACTIVITY)
+	python3 scripts/activity_summary.py --units $(ACTIVITY)/units.json --bench-log $(ACTIVITY)/bench.log \
+	  --run "$$(sed -n 1p $(ACTIVITY)/bench.log)" --lane-report $(LANE_SIGNOFF)/report.json \
+	  --top-report $(TOP_SIGNOFF)/report.json --out doc/power_virus_activity.txt
+
+# A run that prints no power window, the model test, must stop the target before any trace is written.
+activity-case: $(ACTIVITY)/obj/bench
+	mkdir -p $(ACTIVITY)/case
+	! ACTIVITY_PLUSARGS=+test=model scripts/activity.sh run $(ACTIVITY)/obj/bench $(ACTIVITY)/case \
+	  > $(ACTIVITY)/case/activity.log
+	grep '^ACTIVITY FAIL run=+test=model: no passing run with FIGURE virus_start_ns' $(ACTIVITY)/case/activity.log
+	test ! -e $(ACTIVITY)/case/window.vcd
+
+# SIZE TABLE
+# Cells and area by unit from the final databases of both levels, spliced into the specification's size
+# section
+SIZE_LANE_DB ?= $(LANE_ECO_RESULTS)/6_final.odb
+SIZE_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+
+size-table:
+	mkdir -p build/size
+	SIZE_LANE_DB=$(SIZE_LANE_DB) SIZE_TOP_DB=$(SIZE_TOP_DB) SIZE_OUT=build/size/size_table.rst SIZE_SPEC=doc/spec.rst \
+	  openroad -python -no_init -exit scripts/size_table.py
+
 clean-flow:
 	rm -rf $(WORK)
 
 include flow/own_checks.mk
+include flow/views.mk

@@ -38,7 +38,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written without a driver on the clock ports, because write_timing_model adds
+# the driver's delay into every arc of the view.
+if {[info exists ::env(TOP_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -123,15 +123,22 @@ own-clock-buffer-density-case: | $(OWN)/cases
 	  $(OWN)/cases/clock_buffer_density_bad.log
 
 # IR ACROSS BOTH LEVELS
-own-ir-sum:
-	scripts/ir_sum.py --lane $(LANE_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json
+# The top's term is the spread run's drop while sign-off's own stays a fault of the command.
+own-ir-sum: own-ir-spread
+	scripts/ir_sum.py --lane $(LANE_SIGNOFF)/report.json --top-spread $(OWN)/ir_spread
 
-# The top's report with its VSS drop raised to 2.4% must fail on VSS.
-own-ir-sum-case: | $(OWN)/cases
+# The top's report, and the spread run's log, with the VSS drop raised to 2.4% must fail on VSS.
+own-ir-sum-case: own-ir-spread | $(OWN)/cases
 	tests/cases/ir_sum_bad.py $(TOP_SIGNOFF)/report.json $(OWN)/cases/ir_sum_bad.json
 	! scripts/ir_sum.py --lane $(LANE_SIGNOFF)/report.json --top $(OWN)/cases/ir_sum_bad.json \
 	  > $(OWN)/cases/ir_sum_bad.log
-	grep '^IR_SUM FAIL .* VSS: .* top_pct=2.400 ' $(OWN)/cases/ir_sum_bad.log
+	grep '^IR_SUM FAIL top_source=sign-off .* VSS: .* top_pct=2.400 ' $(OWN)/cases/ir_sum_bad.log
+	mkdir -p $(OWN)/cases/ir_spread_raised
+	cp $(OWN)/ir_spread/VDD.log $(OWN)/cases/ir_spread_raised/
+	sed -E 's/ drop_pct=[0-9.]+ / drop_pct=2.400 /' $(OWN)/ir_spread/VSS.log > $(OWN)/cases/ir_spread_raised/VSS.log
+	! scripts/ir_sum.py --lane $(LANE_SIGNOFF)/report.json --top-spread $(OWN)/cases/ir_spread_raised \
+	  > $(OWN)/cases/ir_sum_spread_bad.log
+	grep '^IR_SUM FAIL top_source=spread .* VSS: .* top_pct=2.400 ' $(OWN)/cases/ir_sum_spread_bad.log
 
 # TOP IR WITH SPREAD LANES
 # Sign-off's drop analysis draws each lane's power at the middle of each of its supply straps, so the top's

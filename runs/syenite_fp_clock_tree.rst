@@ -298,3 +298,59 @@ the mean at (410.5, 155.3) um, where the muxes, the riser, the middle tap and th
 meet in the channel's mouth; ``spread_clock_cells`` with a 30 um reach brought that to 5.00, with 65 windows
 left over 2.6 times the mean. The spread now runs after the balance in ``top_post_cts.tcl``, and the figures
 of the new layout are the ones that count.
+
+Clock-cell density at the top
+-----------------------------
+
+The fourth routed top read 6.30 times the mean clock-cell area in its worst 20 x 20 um window, at
+(400.5, 160.3) um. The window held 58 clock cells: 24 ICGx5 copies of column 2's queue gates, ten BUFx24 of
+the trunk (the riser's last repeater, all five legs' first buffers, the returns of the folded legs and the
+middle tap), seven leaves and 18 BUFx12f of the balance chains. The gates and the trunk buffers are fixed, so
+``spread_clock_cells`` could not move them, and it ended with 92 windows over 2.6 times the mean.
+
+The ratio follows from the floorplan. The top's own cells take 4,650 um2 of its 48,971 um2 of rows, about a
+tenth, and the check's mean counts all of the rows. At a placement density of 0.60 the placer packs those cells,
+and the clock cells that follow them, into a sixth of the rows: 0.60 / 0.095 is 6.3, the ratio read. The clock
+cells can only reach the mean's ratio if the logic spreads.
+
+Each trial ran the placement and the tree step on the fourth top's floorplan with the first closure lane's
+views, 6 threads for the first and 4 for the others, and was judged after the tree's repair with placement
+parasitics. The first keeps the fourth top's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst window
+     - Registers about the target
+     - Setup after the tree
+     - Hold
+   * - placement density 0.60; legs' first buffers 16 um along their legs, gates free to move 10 um, delay
+       chains of HB4xp67 ended by a BUFx12f
+     - 5.78 times, (405.5, 160.3) um, 25 gate copies
+     - 496 at -20 ps, 5,056 at 0 ps, 1,698 at +20 ps
+     - -107.8 ps
+     - repair stopped at -43.2 ps with 16 cells (RSZ-0064)
+   * - density 0.25, BUFx12f chains as before
+     - 3.76 times, (20.5, 160.3) um, 20 gate copies and 19 chain cells at the west ports
+     - 19 at -40 ps, 6,236 at -20 ps, 1,004 at 0 ps
+     - -0.50 ps
+     - met, 1,394 cells
+   * - density 0.20
+     - 2.69 times, (60.5, 160.3) um, no window left over 2.6 times after the spread
+     - 17 at -40 ps, 5,842 at -20 ps, 1,400 at 0 ps, against 859.7 ps
+     - -0.44 ps
+     - met with the 10 ps margin, about 1,420 cells
+   * - density 0.25, chains of BUFx6f
+     - 2.73 times, (410.5, 160.3) um
+     - 17 at -40 ps to 39 at +40 ps, over five 20 ps bins
+     - 0.00 ps
+     - 14 cells, stopped (RSZ-0064)
+
+HB4xp67 gives about 60 ps at SS for 0.102 um2, against 18 ps for the 0.262 um2 of a BUFx12f, but the spread then
+moves a chain's last buffer up to 30 um away and leaves the weak delay cell to drive that wire. The port
+registers came up to 280 ps late and hold repair stopped, so the chains stay BUFx12f. BUFx6f chains added more
+delay than the 18 ps step assumes and spread the registers over 100 ps. The top is placed at 0.20, with the legs'
+first buffers along their legs and the gates free to move 10 um in the spread (``flow/syenite_fp/config.mk``,
+``top_pre_cts.tcl``, ``spread_clock_cells.tcl``). Its gate copies rose from 455 to 714, since the registers of
+a gate now spread further, and its clock-cell area from 383 to 553 um2.

@@ -36,15 +36,33 @@ def drops(path, design):
     return found
 
 
+def spread_drops(folder):
+    found = {}
+    for rail in RAILS:
+        path = f"{folder}/{rail}.log"
+        with open(path) as stream:
+            lines = [line for line in stream if line.startswith("IR_SPREAD ")]
+        if len(lines) != 1:
+            raise ValueError(f"{path} holds {len(lines)} IR_SPREAD lines, not 1")
+        value = re.search(rf" net={rail} drop_pct=([0-9.eE+-]+) ", lines[0])
+        if not value:
+            raise ValueError(f"{path}: cannot read the drop: {lines[0].strip()}")
+        found[rail] = float(value.group(1))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", default="build/signoff/fp_lane/report.json")
     parser.add_argument("--top", default="build/signoff/syenite_fp/report.json")
+    # While sign-off's own drop of the top is a fault of the command, the run with the lanes' power spread
+    # over their straps stands for the top.
+    parser.add_argument("--top-spread", help="folder of the spread run's VDD.log and VSS.log")
     arguments = parser.parse_args()
 
     try:
         lane = drops(arguments.lane, "fp_lane")
-        top = drops(arguments.top, "syenite_fp")
+        top = spread_drops(arguments.top_spread) if arguments.top_spread else drops(arguments.top, "syenite_fp")
     except (OSError, ValueError, KeyError) as error:
         print(f"IR_SUM FAIL cannot read the drops: {error}")
         return 1
@@ -57,7 +75,8 @@ def main():
         passed &= virus <= LIMIT_PCT
         figures.append(f"{rail}: lane_pct={lane[rail]:.3f} top_pct={top[rail]:.3f} sum_pct={total:.3f} "
                        f"virus_pct={virus:.3f} limit_pct={LIMIT_PCT:.1f}")
-    print(f"IR_SUM {'PASS' if passed else 'FAIL'} " + " ".join(figures))
+    source = "spread" if arguments.top_spread else "sign-off"
+    print(f"IR_SUM {'PASS' if passed else 'FAIL'} top_source={source} " + " ".join(figures))
     return 0 if passed else 1
 
 

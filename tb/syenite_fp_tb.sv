@@ -210,6 +210,11 @@ module syenite_fp_tb;
   longint unsigned bank_reads_seen = 0;
   longint unsigned table_reads_seen = 0;
   int bank_reads_cycle = 0;
+  bit recording = 0;
+  int activity_banks [$];
+  int activity_tables [$];
+  realtime activity_time [$];
+  longint unsigned activity_cycle [$];
   int table_reads_cycle = 0;
 
   function automatic void forget_in_flight_writes();
@@ -397,6 +402,15 @@ module syenite_fp_tb;
     table_reads_cycle = int'(fp_fault_pkg::table_reads - table_reads_seen);
     bank_reads_seen = fp_fault_pkg::bank_reads;
     table_reads_seen = fp_fault_pkg::table_reads;
+
+    // The reads are stored here, in the block that counts them. A block of its own on the same edge could
+    // run first and store the previous cycle's reads with this edge's time, a cycle late.
+    if (recording) begin
+      activity_banks.push_back(bank_reads_cycle);
+      activity_tables.push_back(table_reads_cycle);
+      activity_time.push_back(edge_time);
+      activity_cycle.push_back(cycle);
+    end
 
     // NEXT BEAT
     if (beat_active && !ray_valid && !tile_valid) begin
@@ -956,21 +970,6 @@ module syenite_fp_tb;
     return make_ray(lane, $urandom_range(2, 0), 0, 16, $urandom_range(15, 0), u0, v0, du, dv,
                     $urandom_range(1023, 256), $urandom_range(20'hFFFFF, 0), $urandom_range(20'hFFFFF, 0));
   endfunction
-
-  bit recording = 0;
-  int activity_banks [$];
-  int activity_tables [$];
-  realtime activity_time [$];
-  longint unsigned activity_cycle [$];
-
-  always @(negedge clk) begin
-    if (recording) begin
-      activity_banks.push_back(bank_reads_cycle);
-      activity_tables.push_back(table_reads_cycle);
-      activity_time.push_back(edge_time);
-      activity_cycle.push_back(cycle);
-    end
-  end
 
   task automatic test_workload();
     int worst_latency;

@@ -63,7 +63,7 @@ proc clock_cells {} {
 # moving a buffer higher in a tree lengthens the wires to all its branches: in a trial that added 30 ps to one
 # branch of the lane's free tree. Leaves go first.
 proc clock_leaf {inst} {
-  set net [[$inst findITerm Y] getNet]
+  set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
   if {$net eq "NULL"} {
     return 0
   }
@@ -99,7 +99,9 @@ proc spread_worst_around {i j} {
   return $worst
 }
 
-proc spread_clock_cells {multiple radius clearance} {
+# Clock gates move only when gate_radius is given, and no further than that, since each drives its registers
+# directly.
+proc spread_clock_cells {multiple radius clearance {gate_radius 0.0}} {
   set block [ord::get_db_block]
   set microns [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
@@ -170,19 +172,21 @@ proc spread_clock_cells {multiple radius clearance} {
       if {[$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
         continue
       }
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && !($gate && $gate_radius > 0.0)} {
         continue
       }
       set box [$inst getBBox]
       lassign [spread_bin [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]] i j
       if {$i >= $wi && $i < $wi + 4 && $j >= $wj && $j < $wj + 4} {
-        lappend candidates [list [expr {[clock_leaf $inst] * 1000000 + [[$inst getMaster] getWidth]}] $inst $i $j]
+        lappend candidates [list [expr {[clock_leaf $inst] * 1000000 + [[$inst getMaster] getWidth]}] $inst $i $j \
+          [expr {$gate ? $gate_radius : $radius}]]
       }
     }
 
     set done 0
     foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
-      lassign $candidate width inst i j
+      lassign $candidate width inst i j reach
       set master [$inst getMaster]
       set area [expr {[$master getWidth] * [$master getHeight] / $microns / $microns}]
       set box [$inst getBBox]
@@ -190,7 +194,7 @@ proc spread_clock_cells {multiple radius clearance} {
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
       set ::spread_area($i,$j) [expr {$::spread_area($i,$j) - $area}]
       set best {}
-      for {set distance 2.5} {$distance <= $radius && $best eq {}} {set distance [expr {$distance + 2.5}]} {
+      for {set distance 2.5} {$distance <= $reach && $best eq {}} {set distance [expr {$distance + 2.5}]} {
         for {set step 0} {$step < 16} {incr step} {
           set angle [expr {$step * 3.14159265 / 8.0}]
           set new_x [expr {$x + $distance * cos($angle)}]

@@ -339,7 +339,7 @@ utl::info FLW 979 [format "APB tree delayed by %d cells at its root: registers a
 # The delay chains stand at their roots, and the muxes, the riser and the middle tap meet at the mouth of the
 # middle channel. The channels are 12 um wide, so cells may move further than in the lane.
 source $::env(FLOW_SCRIPTS)/spread_clock_cells.tcl
-spread_clock_cells 2.6 30.0 2.0
+spread_clock_cells 2.6 30.0 2.0 10.0
 detailed_placement
 global_connect
 

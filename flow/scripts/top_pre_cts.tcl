@@ -235,26 +235,38 @@ for {set channel 1} {$channel < [llength $::channel_xs]} {incr channel} {
 }
 set trunk_x [expr {[lindex $::channel_xs $middle_channel] - 1.0}]
 
-# A repeater every 70 um or less keeps the slew at each trunk input near 50 ps at SS. path is a list of
-# points in um, and the repeaters stand at equal steps of length along it.
-proc trunk_leg {name path net} {
+# The point at a given length along a path, a list of points in um
+proc path_point {path distance} {
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set part [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    if {$distance <= $part + 1e-6 || $part == 0.0} {
+      set fraction [expr {$part == 0.0 ? 0.0 : $distance / $part}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set distance [expr {$distance - $part}]
+  }
+  return [lrange $path end-1 end]
+}
+
+proc path_length {path} {
   set length 0.0
   foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
     set length [expr {$length + hypot($x1 - $x0, $y1 - $y0)}]
   }
+  return $length
+}
+
+# A repeater every 70 um or less keeps the slew at each trunk input near 50 ps at SS. The repeaters stand at
+# equal steps of length along the path after the first offset um, and the first one at offset.
+proc trunk_leg {name path net {offset 0.0}} {
+  set length [expr {[path_length $path] - $offset}]
   set steps [expr {max(1, int(ceil($length / 70.0 - 1e-6)))}]
+  if {$offset > 0.0} {
+    lassign [path_point $path $offset] x y
+    set net [clock_buffer ${name}_start $x $y $net]
+  }
   for {set step 1} {$step <= $steps} {incr step} {
-    set remaining [expr {$length * $step / $steps}]
-    foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-      set part [expr {hypot($x1 - $x0, $y1 - $y0)}]
-      if {$remaining <= $part + 1e-6 || $part == 0.0} {
-        set fraction [expr {$part == 0.0 ? 0.0 : $remaining / $part}]
-        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-        break
-      }
-      set remaining [expr {$remaining - $part}]
-    }
+    lassign [path_point $path [expr {$offset + $length * $step / $steps}]] x y
     set suffix [expr {$step == $steps ? "" : "_$step"}]
     set net [clock_buffer $name$suffix $x $y $net]
   }
@@ -277,6 +289,10 @@ foreach channel_x $::channel_xs {
 # the legs of channels 1 and 3 come about 20 ps early at SS, and their lanes and groups take the difference
 # as delay. Legs of eight shorter steps turn at a repeater, but their extra stage cost about 40 ps on every
 # path, more than the difference.
+# Each leg's first buffer stands this far along its leg rather than at the junction, where the riser, the
+# middle channel's tap and the folded legs' returns already meet: ten BUFx24 stacked there made the top's
+# densest clock window in the fourth layout.
+set ::leg_start 16.0
 set ::taps {}
 set channel 0
 foreach channel_x $::channel_xs {
@@ -291,8 +307,7 @@ foreach channel_x $::channel_xs {
     lappend path [expr {$trunk_x + $away * $detour}] $trunk_y
   }
   lappend path $x $trunk_y
-  set start [clock_buffer clock_trunk_${channel}_start $trunk_x $trunk_y $junction]
-  set net [trunk_leg clock_trunk_$channel $path $start]
+  set net [trunk_leg clock_trunk_$channel $path $junction $::leg_start]
   lappend ::taps [clock_buffer clock_tap_$channel [expr {$channel_x + 1.0}] $trunk_y $net]
   incr channel
 }

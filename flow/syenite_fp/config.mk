@@ -37,7 +37,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The top's own cells fill about a tenth of its rows, and the clock-cell density check counts all of them. At
+# 0.60 the placer packed the cells, and with them the clock gates and buffers, at six times the mean; at 0.20
+# the tree step ends at 2.69 times.
+export PLACE_DENSITY = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
 # CLOCK TREE

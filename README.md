@@ -136,9 +136,9 @@ records are in `runs/`.
 | `constraints/` | One SDC a level, mode chosen by `SIGNOFF_MODE` (`func`, `scan_shift`, `scan_capture`, `mbist`) |
 | `flow/` | ORFS settings by level and the project's Tcl hooks: floorplan, pins, macros, grid, taps, scan, repair |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
-| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan flush of both levels, flat timing, skew, utilization, SLVT share, clock-buffer density, IR sum, the top's IR with spread lane power, the lane's grid before the hot-spot fix, layout picture |
+| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan flush of both levels, flat timing, skew, utilization, SLVT share, clock-buffer density, IR sum, the top's IR with spread lane power, the lane's grid before the hot-spot fix, layout picture, pin order, power-virus activity (`make activity`), size table (`make size-table`) |
 | `tests/` | Inputs that the checks must reject (`tests/cases/`), and the benches of the four-state and scan shift simulations |
-| `doc/` | Specification, interface note, integration notes, design review |
+| `doc/` | Specification, interface note, integration notes, generated pin orders and power-virus summary, design review |
 | `runs/` | Run table and records |
 
 ## Tools
@@ -160,7 +160,8 @@ with their failing cases (`flow/own_checks.mk`): flat timing of the whole hierar
 both corners, skew per lane and across levels, lane utilization, SLVT share, clock-buffer density, IR of both
 levels per rail at 1.25 times, the top's IR with each lane's power spread over its supply straps (a stand-in
 for the sign-off IR figure, see above), the scan flush of every chain of both levels, and the clock domain of
-each of the top's chains. It takes several hours and runs outside CI.
+each of the top's chains. It also writes the hand-off views of both levels and their pin orders (`make views`,
+listed in the integration notes). It takes several hours and runs outside CI.
 
 ## Open items
 
