@@ -69,7 +69,7 @@ LANE_ECO_RESULTS = $(WORK)/results/asap7/fp_lane/eco
 LANE_ECO_SPEF = $(CURDIR)/build/signoff/fp_lane.eco_input/parasitics
 
 lane-eco: lane-final
-	signoff run signoff/fp_lane.toml --only parasitics -D odb=$(LANE_RESULTS)/6_final.odb --out build/signoff/fp_lane.eco_input
+	signoff run signoff/fp_lane.toml --only parasitics -j $(LANE_CORES) -D odb=$(LANE_RESULTS)/6_final.odb --out build/signoff/fp_lane.eco_input
 	mkdir -p $(LANE_ECO_RESULTS)
 	cp $(LANE_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_1_fill.sdc $(LANE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/
 	$(LANE_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -77,16 +77,20 @@ lane-eco: lane-final
 	$(LANE_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair run
 	$(LANE_ECO) do-6_final.sdc do-6_report do-gds
 
-# The top's views of the routed lane, one corner a session
-LANE_VIEW = LANE_VIEW=1 FLOW_SDC=constraints/fp_lane.sdc VIEW_DB=$(LANE_ECO_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_ECO_RESULTS)/6_final.spef \
-  VIEW_LEF=$(LANE_RESULTS)/fp_lane.lef openroad -no_init -exit flow/scripts/block_views.tcl
+# The top's views of the routed lane, one corner a session, from sign-off's extraction of the final lane. The
+# flow's own SPEF names nets that hold an escaped slash with / as divider, so its clock nets of the tile path
+# went unread and the views lost their wires.
+LANE_VIEWS_INPUT = build/signoff/fp_lane.views_input
+LANE_VIEW = LANE_VIEW=1 FLOW_SDC=constraints/fp_lane.sdc VIEW_DB=$(LANE_VIEWS_INPUT)/layout/final.odb \
+  openroad -no_init -exit flow/scripts/block_views.tcl
 
 lane-abstract: lane-eco
-	VIEW_LIB=$(LANE_RESULTS)/fp_lane_slow.lib \
+	signoff run signoff/fp_lane.toml --only parasitics -j $(LANE_CORES) -D odb=$(LANE_ECO_RESULTS)/6_final.odb --out $(LANE_VIEWS_INPUT)
+	VIEW_LIB=$(LANE_RESULTS)/fp_lane_slow.lib VIEW_SPEF=$(LANE_VIEWS_INPUT)/parasitics/SS.spef VIEW_LEF=$(LANE_RESULTS)/fp_lane.lef \
 	  VIEW_LIB_FILES="$$($(LANE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" $(LANE_VIEW)
-	VIEW_LIB=$(LANE_RESULTS)/fp_lane_fast.lib \
+	VIEW_LIB=$(LANE_RESULTS)/fp_lane_fast.lib VIEW_SPEF=$(LANE_VIEWS_INPUT)/parasitics/FF.spef \
 	  VIEW_LIB_FILES="$$($(LANE) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" $(LANE_VIEW)
-	VIEW_LIB=$(LANE_RESULTS)/fp_lane_typical.lib \
+	VIEW_LIB=$(LANE_RESULTS)/fp_lane_typical.lib VIEW_SPEF=$(LANE_VIEWS_INPUT)/parasitics/TT.spef \
 	  VIEW_LIB_FILES="$$($(LANE) print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p')" $(LANE_VIEW)
 
 # TOP
@@ -118,19 +122,28 @@ top-final: top-place
 # The top's ECO, as the lane's: hold and setup on the routed top with sign-off's parasitics, as variant eco.
 # Hold in each test mode is repaired in a session of its own with that mode's sign-off constraints, after a
 # functional session that writes the setup slack guarding its delay cells. The changes are routed last.
+# The functional sessions time the lane pins with the corrections that the boundary check writes from the
+# flat timing of this database and the lane's.
 TOP_ECO = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS = $(WORK)/results/asap7/syenite_fp/eco
 TOP_ECO_SPEF = $(CURDIR)/build/signoff/syenite_fp.eco_input/parasitics
+TOP_ECO_BOUNDARY = build/eco_boundary
+TOP_ECO_CORRECTIONS = $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/func.fast.view.correction.tcl \
+  $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/func.slow.view.correction.tcl
 
 top-eco: top-final
-	signoff run signoff/syenite_fp.toml --only parasitics -D odb=$(TOP_RESULTS)/6_final.odb --out build/signoff/syenite_fp.eco_input
+	signoff run signoff/syenite_fp.toml --only parasitics -j $(TOP_CORES) -D odb=$(TOP_RESULTS)/6_final.odb --out build/signoff/syenite_fp.eco_input
+	$(MAKE) -j2 own-boundary BOUNDARY_MODES=func OWN=$(TOP_ECO_BOUNDARY) TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+	  TOP_SIGNOFF=build/signoff/syenite_fp.eco_input LANE_SIGNOFF=$(LANE_VIEWS_INPUT) \
+	  LANE_NETLIST=$(LANE_VIEWS_INPUT)/layout/final.v
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' run
+	  ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' ECO_BOUNDARY_CORRECTIONS='$(TOP_ECO_CORRECTIONS)' run
 	for mode in scan_capture scan_shift; do \
 	  $(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_setup_slack.tcl RUN_LOG_NAME_STEM=6_eco_func_$$mode \
-	    SIGNOFF_MODE=func ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' run && \
+	    SIGNOFF_MODE=func ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' \
+	    ECO_BOUNDARY_CORRECTIONS='$(TOP_ECO_CORRECTIONS)' run && \
 	  $(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_scan_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$mode \
 	    SIGNOFF_MODE=$$mode ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' run || exit 1; \
 	done

@@ -19,15 +19,16 @@ LIBS_fast = $$($(LANE) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 # FLAT_NO_SPEF=1 times ideal wires and SKEW_ESTIMATE=1 estimates the lane's wires, for work before extraction.
 export FLAT_NO_SPEF SKEW_ESTIMATE
 
-.PHONY: own-ir-spread own-ir-spread-case own-checks own-cases own-flat-timing own-flat-timing-case own-skew own-skew-case own-utilization \
+.PHONY: own-boundary own-boundary-case own-ir-spread own-ir-spread-case own-checks own-cases own-flat-timing own-flat-timing-case own-skew own-skew-case own-utilization \
   own-utilization-case own-slvt-share own-slvt-share-case own-clock-buffer-density own-clock-buffer-density-case \
   own-ir-sum own-ir-sum-case own-scan-shift own-scan-shift-case own-scan-domains own-scan-domains-case
 
 own-checks: own-flat-timing own-skew own-utilization own-slvt-share own-clock-buffer-density own-ir-sum own-ir-spread \
-  own-scan-shift own-scan-domains
+  own-scan-shift own-scan-domains own-boundary
 
 own-cases: own-flat-timing-case own-skew-case own-utilization-case own-slvt-share-case \
-  own-clock-buffer-density-case own-ir-sum-case own-ir-spread-case own-scan-shift-case own-scan-domains-case
+  own-clock-buffer-density-case own-ir-sum-case own-ir-spread-case own-scan-shift-case own-scan-domains-case \
+  own-boundary-case
 
 $(OWN)/flat $(OWN)/skew $(OWN)/cases:
 	mkdir -p $@
@@ -56,6 +57,59 @@ own-flat-timing-case: | $(OWN)/cases
 	sed -E 's/\bBUFx[0-9]+f?_ASAP7_75t_(L|SL|R)\b/HB4xp67_ASAP7_75t_\1/' $(TOP_NETLIST) > $(OWN)/cases/flat_timing_bad.v
 	! $(call flat_session,func,slow,$(OWN)/cases/flat_timing_bad.v,flat_timing) > $(OWN)/cases/flat_timing_bad.log 2>&1
 	grep '^FLAT_TIMING FAIL mode=func corner=slow' $(OWN)/cases/flat_timing_bad.log
+
+# LANE BOUNDARY
+# The paths across the lane pins, timed with the lane's Liberty view of the corner as the top's flow times
+# them, and flat, each in a session of its own. The view session of a corner follows the flat one, whose
+# slacks set the corrections that it writes for the top's ECO. The table of a mode fails unless both timings
+# time every pin group.
+BOUNDARY_MODES ?= func
+LANE_VIEW_slow ?= $(LANE_RESULTS)/fp_lane_slow.lib
+LANE_VIEW_fast ?= $(LANE_RESULTS)/fp_lane_fast.lib
+BOUNDARY_VIEW_LOGS = $(foreach mode,$(BOUNDARY_MODES),$(OWN)/boundary/$(mode).slow.view.log $(OWN)/boundary/$(mode).fast.view.log)
+
+$(OWN)/boundary:
+	mkdir -p $@
+
+boundary_session = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIB_FILES="$(LIBS_$(2))" \
+  FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_LANE_NETLIST=$(LANE_NETLIST) \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(SPEF_$(2)).spef FLAT_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(SPEF_$(2)).spef \
+  BOUNDARY_OUT=$(3) $(4) sta -no_init -threads 1 -exit scripts/boundary_paths.tcl
+
+boundary_table = tclsh scripts/boundary_table.tcl $(1) $(2).slow.view.paths $(2).slow.flat.paths \
+  $(2).slow.view.corrected.paths $(2).fast.view.paths $(2).fast.flat.paths $(2).fast.view.corrected.paths
+
+$(OWN)/boundary/%.flat.log: FORCE | $(OWN)/boundary
+	rm -f $(OWN)/boundary/$*.flat.paths
+	$(call boundary_session,$(basename $*),$(subst .,,$(suffix $*)),$(OWN)/boundary/$*.flat) > $@ 2>&1; \
+	  echo "exit $$?" >> $@
+
+$(OWN)/boundary/%.view.log: $(OWN)/boundary/%.flat.log
+	rm -f $(OWN)/boundary/$*.view.paths $(OWN)/boundary/$*.view.corrected.paths $(OWN)/boundary/$*.view.correction.tcl
+	$(call boundary_session,$(basename $*),$(subst .,,$(suffix $*)),$(OWN)/boundary/$*.view,\
+	  FLAT_LANE_VIEW=$(LANE_VIEW_$(subst .,,$(suffix $*))) BOUNDARY_FLAT=$(OWN)/boundary/$*.flat.paths) > $@ 2>&1; \
+	  echo "exit $$?" >> $@
+
+own-boundary: $(BOUNDARY_VIEW_LOGS:.view.log=.flat.log) $(BOUNDARY_VIEW_LOGS)
+	status=0; \
+	for log in $^; do \
+	  tail -n 1 $$log | grep -qx 'exit 0' || { echo "$$log: session failed"; status=1; }; \
+	done; \
+	$(foreach mode,$(BOUNDARY_MODES),$(call boundary_table,$(OWN)/boundary/$(mode).table,$(OWN)/boundary/$(mode)) \
+	  || status=1;) \
+	exit $$status
+
+# The functional table with a fast view whose res_data pins lost their arcs must fail on that group alone.
+# It takes the flat paths and the slow view of the good run.
+own-boundary-case: own-boundary | $(OWN)/cases
+	tclsh tests/cases/boundary_bad.tcl $(LANE_VIEW_fast) $(OWN)/cases/boundary_bad.lib res_data
+	$(call boundary_session,func,fast,$(OWN)/cases/boundary_bad.fast.view,FLAT_LANE_VIEW=$(OWN)/cases/boundary_bad.lib \
+	  BOUNDARY_FLAT=$(OWN)/boundary/func.fast.flat.paths) > $(OWN)/cases/boundary_bad.fast.view.log 2>&1
+	! tclsh scripts/boundary_table.tcl $(OWN)/cases/boundary_bad.table \
+	  $(OWN)/boundary/func.slow.view.paths $(OWN)/boundary/func.slow.flat.paths \
+	  $(OWN)/boundary/func.slow.view.corrected.paths $(OWN)/cases/boundary_bad.fast.view.paths \
+	  $(OWN)/boundary/func.fast.flat.paths $(OWN)/cases/boundary_bad.fast.view.corrected.paths > $(OWN)/cases/boundary_bad.log
+	grep -x 'BOUNDARY FAIL .* untimed=res_data/hold/view' $(OWN)/cases/boundary_bad.log
 
 # SKEW
 # The lane alone against 80 ps, and all registers of both levels, flat, against 100 ps

@@ -219,5 +219,5 @@ tree is built, with the flow's 10 ps margin.
      - 828.528 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
-placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run* and *syenite_fp scan
-input crossing*.
+placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan
+input crossing* and *Lane boundary, view against flat*.

@@ -9,8 +9,15 @@ foreach library $::env(FLAT_LIB_FILES) {
 }
 
 # NETLISTS
-# The lane's netlist defines fp_lane, and the top's instances it eight times.
-read_verilog $::env(FLAT_LANE_NETLIST)
+# The lane's netlist defines fp_lane, and the top's instances it eight times. With FLAT_LANE_VIEW the lanes
+# are timed by that Liberty view instead, as the top's own flow times them.
+set lane_view ""
+if {[info exists ::env(FLAT_LANE_VIEW)]} {
+  set lane_view $::env(FLAT_LANE_VIEW)
+  read_liberty $lane_view
+} else {
+  read_verilog $::env(FLAT_LANE_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design syenite_fp
 
@@ -19,7 +26,11 @@ set lanes [lsort [lmap lane [get_cells -filter "ref_name == fp_lane" *] {get_ful
 if {$lanes ne {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}} {
   error "the top's netlist holds the lanes {$lanes}, not u_lane0 to u_lane7"
 }
-if {[get_property [get_cells u_lane0] ref_name] ne "fp_lane" || [get_property [get_cells u_lane0] is_hierarchical] != 1} {
+if {$lane_view ne ""} {
+  if {[get_property [get_cells u_lane0] is_hierarchical] || [get_property [get_cells u_lane0] liberty_cell] eq ""} {
+    error "u_lane0 is not linked to the lane's view"
+  }
+} elseif {[get_property [get_cells u_lane0] ref_name] ne "fp_lane" || [get_property [get_cells u_lane0] is_hierarchical] != 1} {
   error "u_lane0 is not linked to the lane's netlist"
 }
 
@@ -44,8 +55,10 @@ set ideal_wires [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF)
 if {$ideal_wires} {
   puts "note: FLAT_NO_SPEF=1, so every net is timed as an ideal wire"
 } else {
-  foreach lane $lanes {
-    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  if {$lane_view eq ""} {
+    foreach lane $lanes {
+      read_spef -path $lane $::env(FLAT_LANE_SPEF)
+    }
   }
   read_spef $::env(FLAT_TOP_SPEF)
 }

@@ -15,6 +15,15 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# LANE BOUNDARY
+# The lanes' views and the flat timing of both levels disagree at the lane pins, so that hold repaired on the
+# views alone misses flat hold or costs setup. Each file sets the check or clock-to-output arc of every lane
+# pin at one corner so that the view's slack there follows the flat one, as scripts/boundary_paths.tcl
+# measured both on this database. Hold is corrected at fast and setup at slow.
+foreach correction $::env(ECO_BOUNDARY_CORRECTIONS) {
+  source $correction
+}
 report_worst_slack -max
 report_worst_slack -min
 

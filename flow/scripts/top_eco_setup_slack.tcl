@@ -2,6 +2,11 @@
 # the session that follows.
 source $::env(FLOW_SCRIPTS)/top_eco_view.tcl
 
+# The lane pins take the functional ECO's corrections, so that the guards follow flat setup (top_eco.tcl).
+foreach correction $::env(ECO_BOUNDARY_CORRECTIONS) {
+  source $correction
+}
+
 # SLACK
 foreach corner {slow fast} {
   foreach side {max min} check {setup hold} {

@@ -1,0 +1,184 @@
+Lane boundary, view against flat
+================================
+
+The top's flow and its ECO time each lane by the lane's Liberty view of one corner, which ``make
+lane-abstract`` writes from the routed lane with the lane's own tree latency inside its checks and
+clock-to-output arcs. The own flat check times both netlists with both extractions. Where the two disagree
+at a lane pin, the ECO repairs hold there against the wrong figure. We compared them path by path with
+``make own-boundary`` (``scripts/boundary_paths.tcl`` and ``scripts/boundary_table.tcl``).
+
+Run
+---
+
+The inputs were the fourth routed top before its ECO stage (the flow's ``6_final.v`` and sign-off's SS and FF
+parasitics of that database), the lane at its closure outline after its ECO (sign-off's netlist and
+parasitics) and the lane's slow and fast views written from that lane. We ran the modes ``func`` and
+``scan_shift``, two sessions at a time, in 23 min. A flat session took 7 to 10 min and up to 6.2 GB, a view
+session about 3.5 min and 1.7 GB.
+
+A path is matched across the two timings by the lane pin that it crosses and the top register that it starts
+or ends at. Hold at FF gave 9,013 such paths in the view and 8,761 flat, 8,739 in both. Setup at SS gave 9,779
+and 7,394, 7,335 in both. The scan chain pins are left out, because their paths start at the top's scan ports,
+whose delays count from the mean clock arrival of the registers that the session sees, so the two timings
+start them at different times. One such path read 800 ps apart.
+
+Figures
+-------
+
+Worst slack in ps of each pin group over the eight lanes in ``func``, and the view less the flat slack over the
+matched paths. The difference of the group's worst slacks can lie outside that range, because the two worst
+paths need not be the same path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Hold view
+     - Hold flat
+     - Range
+     - Setup view
+     - Setup flat
+     - Range
+   * - ``mbist_fail`` (out)
+     - 17.5
+     - -51.1
+     - 52.9 to 121.0
+     - 78.9
+     - 190.8
+     - -188.1 to -72.8
+   * - ``res_valid`` (out)
+     - 19.7
+     - -35.8
+     - 34.3 to 87.2
+     - 64.6
+     - 91.0
+     - -135.8 to -26.0
+   * - ``res_data`` (out)
+     - 13.5
+     - -30.2
+     - 18.4 to 118.9
+     - 180.3
+     - 221.1
+     - -146.9 to -3.1
+   * - ``ray_error`` (out)
+     - 40.2
+     - -13.2
+     - 36.8 to 58.4
+     - 343.1
+     - 375.1
+     - -82.4 to -32.0
+   * - ``ray_ready``, ``tile_ready``, ``tile_error``, ``mbist_done`` (out)
+     - 49.3 to 120.3
+     - 3.5 to 75.3
+     - 37.0 to 86.1
+     - 84.8 to 344.9
+     - 129.3 to 421.2
+     - -118.7 to -31.0
+   * - ``ray_data`` (in)
+     - 50.6
+     - 55.3
+     - -8.7 to 29.7
+     - 118.6
+     - 88.7
+     - -7.3 to 70.0
+   * - ``tile_data`` (in)
+     - 46.8
+     - 53.3
+     - -9.0 to 21.9
+     - 132.3
+     - 101.8
+     - 4.9 to 73.0
+   * - ``tile_addr`` (in)
+     - 54.6
+     - 59.8
+     - -7.8 to 12.8
+     - 126.0
+     - 95.8
+     - -49.3 to 58.6
+   * - ``ray_valid``, ``tile_valid`` (in)
+     - 64.0, 66.2
+     - 81.6, 79.2
+     - -25.6 to 17.0
+     - 45.8, 43.9
+     - 13.6, 7.2
+     - -31.2 to 53.9
+   * - ``res_ready``, ``rst_n``, ``mbist_start`` (in)
+     - 47.8 to 124.1
+     - 45.7 to 97.3
+     - -1.3 to 90.8
+     - 82.6 to 234.3
+     - 56.0 to 274.5
+     - -97.6 to 40.1
+
+The view is optimistic for hold on every lane output, by 43 to 69 ps on the groups' worst paths. The worst
+flat hold paths at the boundary are all of this kind: ``u_lane4/mbist_fail[0]`` into
+``column[0].u_status_pipe/stage[0][15]`` reads 17.5 ps in the view and -51.1 ps flat, and
+``u_lane1/res_valid`` into ``column[1].u_merge/grant[0]`` 34.4 and -35.8 ps. The ECO sees these as met and
+leaves them. The view's clock-to-output arc of ``mbist_fail[0]`` at FF is 251.8 ps, and flat that path leaves
+the pin about 68 ps earlier, which is the spread between the view's own early and late clock-tree arcs
+(141.6 and 210.0 ps). The arc looks built on the lane's late tree, and the top's early derate then has
+nothing earlier to work from. On the data, valid and reset inputs the view is 1 to 18 ps pessimistic for hold
+on the groups' worst paths, and ``mbist_start`` is 70 ps optimistic. For setup the view is 27 to 40 ps
+optimistic on every input group but ``mbist_start`` (``u_lane3/tile_valid`` 43.9 ps in the view, 7.2 ps
+flat). The causes on the input side were not traced.
+
+``scan_shift`` gives the same hold figures, since the same trees carry ``scan_clk``, and the same setup
+differences at its 10 ns period.
+
+Correction for the ECO
+----------------------
+
+Each view session also writes a Tcl file of ``set_assigned_check`` (inputs) and ``set_assigned_delay -cell``
+(outputs) commands for its corner's scene, one a lane pin and transition, and times the view again with it.
+For setup the correction is the difference of the pin's worst slacks. For hold it is the largest difference
+of the pin's matched paths, so that no path through the pin stays optimistic. ``make top-eco`` now runs the
+check on the routed top before the ECO, and ``flow/scripts/top_eco.tcl`` and
+``flow/scripts/top_eco_setup_slack.tcl`` source the ``func`` files.
+
+In the corrected view every group's worst setup slack equals the flat one to 0.1 ps, and every group's worst
+hold slack equals it or lies below it (``res_valid`` -52.2 against -35.8 ps, ``tile_ready`` 66.6 against
+75.3 ps). Of the 8,739 matched hold paths 10 stay optimistic by over 1 ps, at most 7.3 ps, all on
+``res_data`` pins of lanes 3 and 5, and 2 of them read under the ECO's 5 ps margin. Of the 7,335 setup paths
+713 stay optimistic by up to 48.9 ps, none with less than 5 ps of corrected slack.
+
+The same files were read in an openroad session with both corners loaded as the ECO loads them (the top's
+database, the lanes' views, sign-off's parasitics and the ``func`` constraints). The corrections act on their
+own scene only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - View
+     - Corrected
+     - Flat
+   * - ``u_lane4/mbist_fail[0]``, hold at FF
+     - 17.54
+     - -51.08
+     - -51.1
+   * - ``u_lane1/res_valid``, hold at FF
+     - 34.44
+     - -52.23
+     - -35.8
+   * - ``u_lane5/ray_data[45]``, hold at FF
+     - 88.43
+     - 95.72
+     - 95.8
+   * - ``u_lane3/tile_valid``, setup at SS
+     - 43.91
+     - 7.21
+     - 7.2
+   * - ``u_lane0/res_valid``, setup at SS
+     - 64.60
+     - 90.99
+     - 91.0
+
+The worst hold slack of that session at FF went from -18.74 to -52.23 ps. A delay cell put in front of
+``column[0].u_status_pipe/stage[0][15]`` kept the assigned arc and moved that path to -19.74 ps.
+
+Not run
+-------
+
+The ECO stage itself was not run with the corrections, so the number of delay cells and the flat hold after
+it are open. The test-mode ECO sessions read no correction. ``mbist`` and ``scan_capture`` were not compared.
+The figures rest on the typical-only fakeram views and are estimates.

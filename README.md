@@ -136,7 +136,7 @@ records are in `runs/`.
 | `constraints/` | One SDC a level, mode chosen by `SIGNOFF_MODE` (`func`, `scan_shift`, `scan_capture`, `mbist`) |
 | `flow/` | ORFS settings by level and the project's Tcl hooks: floorplan, pins, macros, grid, taps, scan, repair |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
-| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan flush of both levels, flat timing, skew, utilization, SLVT share, clock-buffer density, IR sum, the top's IR with spread lane power, the lane's grid before the hot-spot fix, layout picture, pin order, power-virus activity (`make activity`), size table (`make size-table`) |
+| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan flush of both levels, flat timing, skew, utilization, SLVT share, clock-buffer density, IR sum, the top's IR with spread lane power, the lane's grid before the hot-spot fix, lane boundary in view and flat timing, layout picture, pin order, power-virus activity (`make activity`), size table (`make size-table`) |
 | `tests/` | Inputs that the checks must reject (`tests/cases/`), and the benches of the four-state and scan shift simulations |
 | `doc/` | Specification, interface note, integration notes, generated pin orders and power-virus summary, design review |
 | `runs/` | Run table and records |
@@ -159,9 +159,12 @@ whole `signoff run` of each level, the lane's IR run without the hot-spot fix, a
 with their failing cases (`flow/own_checks.mk`): flat timing of the whole hierarchy in sta in every mode at
 both corners, skew per lane and across levels, lane utilization, SLVT share, clock-buffer density, IR of both
 levels per rail at 1.25 times, the top's IR with each lane's power spread over its supply straps (a stand-in
-for the sign-off IR figure, see above), the scan flush of every chain of both levels, and the clock domain of
-each of the top's chains. It also writes the hand-off views of both levels and their pin orders (`make views`,
-listed in the integration notes). It takes several hours and runs outside CI.
+for the sign-off IR figure, see above), the scan flush of every chain of both levels, the clock domain of
+each of the top's chains, and the paths across the lane pins timed with the lanes' Liberty views and flat, side
+by side. It also writes the hand-off views of both levels and their pin orders (`make views`, listed in the
+integration notes). It takes several hours and runs outside CI. The top's ECO stage runs the lane boundary
+check on the routed top first, and its functional sessions time the lane pins with the corrections that it
+writes (record *Lane boundary, view against flat*).
 
 ## Open items
 
