@@ -50,6 +50,23 @@ equivalence, gatesim, mutants (after the new tests) and coverage among them, and
 The own checks on the same database: clock-buffer density 2.62 times the mean at (30.5, 75.3) um (was 4.41),
 utilization 52.05% (target 52% within one point).
 
-The spread now keeps 5 um clear of macros in the lane, so no clock cell goes into a pin channel, and the lane
-ECO repairs setup to a 10 ps margin. A rebuild from the tree with both changes was started beside the top's
-layout and is recorded in the run table.
+The spread now keeps 5 um clear of macros in the lane, and the lane ECO repairs setup to a 10 ps margin.
+
+Rebuild from the tree
+---------------------
+
+The lane was built again from its tree step with both changes, at 6 threads (``make lane-abstract``). The
+tree step ended at 2.59 times the mean clock-cell area, the ECO repaired setup to +8.7 ps in its own view
+with 2 endpoints inside the 10 ps margin, and the route repair session ended with 0 violations. Its whole run
+(``signoff run signoff/fp_lane.toml -j 4 --record``, stopped once the ECO was changed) passed setup at every
+corner, so both setup rows came out of ``signoff/pending``, and read IR VDD 1.289% at the same leaf,
+``clkbuf_leaf_45_clk_regs`` at (107.352, 31.32) um. The leaf lies in the 10 um channel between banks 2 and 3,
+2.1 um from bank 3, with 17 loads. The tree builder puts it there, since the spread never moved it: the
+earlier diagnosis that the spread had moved it was wrong.
+
+The lane ECO now moves each clock buffer that stands in a channel of at most 12 um between two banks just
+past the banks' nearer end inside the core, as a BUFx16f, before its repair (``lane_eco.tcl``); a bank's own
+clock buffer stays by its pin. On this lane that moves six leaves by 3 to 14 um: ``clkbuf_leaf_45``, 46, 48
+and 49 above banks 0 to 3, and the two ``clkbuf_leaf_26`` below banks 4 to 7. The lane's views are now written
+from sign-off's extraction of the final lane, since the flow's own SPEF, with / as divider, left two clock
+nets of the tile path unread (140 warnings in the views' sessions).

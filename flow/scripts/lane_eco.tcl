@@ -1,6 +1,71 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
+# CLOCK BUFFERS BETWEEN BANKS
+# A clock buffer in the narrow channel between two banks draws its loads' current from row ends that a
+# single M5 strap feeds. In two builds of the lane at its closure outline the lane's worst static drop, about
+# 1.29% against 0.8%, sat at such a leaf, clkbuf_leaf_45_clk_regs at (107.352, 31.32) um between banks 2 and
+# 3. Each such buffer moves just past the nearer end of the banks that lies inside the core and becomes a
+# BUFx16f, whose other footprint makes the ECO's placement and routing treat it as changed. A bank's own clock
+# buffer stays by its pin.
+# The moves come before the parasitics are read, since an edit of the database after them stops the next
+# insert_buffer on EST-0104, and each moved buffer keeps its old master in the record of changes below.
+set block [ord::get_db_block]
+set moved [dict create]
+set microns [$block getDbUnitsPerMicron]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend banks [$inst getBBox]
+  }
+}
+set channel_width [expr {12 * $microns}]
+set clearance [expr {int(1.5 * $microns)}]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" \
+    || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set feeds_bank 0
+  foreach load [[$output getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+      set feeds_bank 1
+    }
+  }
+  if {$feeds_bank} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach west $banks {
+    foreach east $banks {
+      set gap [expr {[$east xMin] - [$west xMax]}]
+      if {$gap <= 0 || $gap > $channel_width || $x < [$west xMax] || $x > [$east xMin]} {
+        continue
+      }
+      set bottom [expr {max([$west yMin], [$east yMin])}]
+      set top [expr {min([$west yMax], [$east yMax])}]
+      if {$y < $bottom || $y > $top} {
+        continue
+      }
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set below [expr {min([$west yMin], [$east yMin]) - $clearance - $height}]
+      set above [expr {max([$west yMax], [$east yMax]) + $clearance}]
+      set fits_below [expr {$below >= [$core yMin]}]
+      set fits_above [expr {$above + $height <= [$core yMax]}]
+      set new_y [expr {$fits_below && ($y - $bottom < $top - $y || !$fits_above) ? $below : $above}]
+      dict set moved [$inst getName] [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      $inst setLocation [$box xMin] $new_y
+      utl::info FLW 963 [format "Clock buffer %s moved out of a bank channel to y = %.3f um." [$inst getName] \
+        [expr {$new_y / double($microns)}]]
+    }
+  }
+}
+
 # TIMING VIEW
 # The parasitics are read before the constraints, because the SDC sets the port budgets from the register
 # nearest the mean clock arrival. Measured without wires, that register's clock came 18 ps early at SS and
@@ -30,6 +95,9 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+dict for {name master} $moved {
+  dict set before $name $master
 }
 
 remove_fillers

@@ -6,11 +6,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-remove_fillers
-source $::env(FLOW_SCRIPTS)/gcell_border_pins.tcl
-unroute_gcell_border_pins
-detailed_route -output_drc $::env(REPORTS_DIR)/6_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+# An ECO route that ended with an empty violation report leaves nothing to repair. Routed again regardless,
+# the lane took 20 minutes to come back to the same count.
+set eco_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+if {[file exists $eco_report] && [file size $eco_report] == 0} {
+  utl::info FLW 964 "The ECO's route ended without violations, so its wires stand."
+} else {
+  remove_fillers
+  source $::env(FLOW_SCRIPTS)/gcell_border_pins.tcl
+  unroute_gcell_border_pins
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
