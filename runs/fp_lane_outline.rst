@@ -70,3 +70,12 @@ clock buffer stays by its pin. On this lane that moves six leaves by 3 to 14 um:
 and 49 above banks 0 to 3, and the two ``clkbuf_leaf_26`` below banks 4 to 7. The lane's views are now written
 from sign-off's extraction of the final lane, since the flow's own SPEF, with / as divider, left two clock
 nets of the tile path unread (140 warnings in the views' sessions).
+
+With the leaves moved, the lane's whole run (``signoff run signoff/fp_lane.toml -j 5 --record``, 27 min) passes
+26 checks, setup at +6.42 ps and hold at +4.46 ps among them, and fails IR alone: VDD 0.808% at ``clkload38``
+(107.352, 31.32) um and VSS 0.833% at ``u_interp/place11016`` (107.406, 31.05) um, in the same channel. The
+leaf had drawn 1.289% there; what is left is the channel's own logic at row ends that one M5 strap feeds, so
+the next fix is a strap over the channel in the lane's grid. The own checks on that database: utilization
+52.08%, clock-buffer density 2.64 times the mean at (25.5, 75.3) um, SLVT share 17.02%, skew 84.4 ps at SS
+(limit 80 ps, ``u_stepper/plane_address[30]`` latest, the exponential lane's ``attenuation[12]`` earliest) and
+72.5 ps at FF, and the scan flush of its 4 chains of 841 flops.

@@ -217,6 +217,86 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - 0 router violations, DRC (565 of 2,822 windows) and LVS pass; IR 2.578% VDD, 2.735% VSS (1.607% and 1.527% spread)
      - 828.528 x 334.8 um
+   * - fp_lane at its closure outline, tree with the clock-cell spread, ECO and route repair (6 threads)
+     - GDS, whole sign-off run, SIGNOFF FAIL (26 passed)
+     - -0.035
+     - -0.035
+     - +4.78
+     - 0
+     - 0; LVS pass; IR VDD 1.250% at a clock leaf between banks 2 and 3
+     - 187.164 x 140.4 um, 52.05% used
+   * - syenite_fp, fourth layout: designed clk tree on the closure lane's views (8 threads), routed, no ECO stage
+     - detailed route
+     - -24.4 at global route
+     - not read
+     - met at the tree step
+     - 0
+     - 0 router violations; clock cells 6.30 times the mean
+     - 808.656 x 334.8 um
+   * - syenite_fp, tree-step trials on the fourth floorplan (placement density 0.60, 0.25, 0.20, and 0.25 with BUFx6f chains)
+     - clock tree with repair
+     - -107.8, -0.50, -0.44, 0.00
+     - not read
+     - stopped at -43.2; met; met; stopped
+     - not routed
+     - clock cells 5.78, 3.76, 2.69 and 2.73 times the mean
+     - 808.656 x 334.8 um
+   * - fp_lane, rebuilt from its tree with the spread's macro clearance and a 10 ps ECO margin (6 threads)
+     - GDS, whole run stopped after its IR check
+     - met
+     - 0
+     - met
+     - 0
+     - IR VDD 1.289% at the same leaf, which the tree builder placed in the bank channel
+     - 187.164 x 140.4 um
+   * - same lane, ECO moving six clock leaves out of the bank channels, views from sign-off's extraction
+     - GDS, whole sign-off run, SIGNOFF FAIL on IR alone (26 passed, slack failing only on two stale pending rows)
+     - +6.42
+     - 0
+     - +4.46
+     - 0
+     - 0; DRC and LVS pass; IR VDD 0.808%, VSS 0.833% in the channel between banks 2 and 3
+     - 187.164 x 140.4 um, 52.08% used
+   * - syenite_fp, fifth layout: placement density 0.20, legs' first buffers along their legs (8 threads)
+     - clock tree with repair
+     - -0.20
+     - -0.20
+     - met, 1,355 cells
+     - not routed
+     - clock cells 2.68 times the mean
+     - 808.656 x 334.8 um
+   * - same run, global route and repair
+     - global route
+     - -43.5 (copies of the merge gates' enables)
+     - -2,663
+     - met
+     - 0
+     - not routed
+     - 808.656 x 334.8 um
+   * - same run, detailed route (8 threads, about 34 min), GDS
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - same layout, ECO stage with the lane-boundary corrections (8 threads; lane views of the rebuilt lane before its leaf move)
+     - GDS
+     - +10.0 in the ECO's view
+     - 0
+     - -42.7 to +5.1 (func, with corrections); scan modes met at both corners
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - same layout, route repair session with the supply pins of kept cells connected, whole sign-off run (10 threads, 55 min)
+     - whole run, SIGNOFF FAIL (24 passed; slack, clocks, electrical, levels; IR open)
+     - -8.7
+     - -11.8
+     - +1.6 (every mode and corner)
+     - 0
+     - 0 router violations, DRC (551 of 2,754 windows) and LVS pass; IR 3.253% VDD, 2.944% VSS (1.384% and 1.006% spread)
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -1,34 +1,34 @@
 name,figure,value
 fp_lane,bench_ray_latency_cycles,77
 fp_lane,bench_result_interval_cycles,32
-fp_lane,bench_virus_end_ns,19369.6
-fp_lane,bench_virus_start_ns,19355.3
-fp_lane,cell_area_um2,6387.25
+fp_lane,bench_virus_end_ns,19368.7
+fp_lane,bench_virus_start_ns,19354.4
+fp_lane,cell_area_um2,6394.76
 fp_lane,core_area_um2,26025.7
 fp_lane,die_area_um2,26277.8
 fp_lane,excepted_endpoints,0
 fp_lane,exceptions,1
-fp_lane,hold_slack_ns,0.004783
+fp_lane,hold_slack_ns,0.004458
 fp_lane,period_ns,0.893
-fp_lane,power_mw,64.4145
-fp_lane,setup_slack_ns,-3.5e-05
+fp_lane,power_mw,64.662
+fp_lane,setup_slack_ns,0.006422
 fp_lane,synth_cells,46078
 fp_lane,timed_endpoints,30362
-fp_lane,wire_length_um,210816
+fp_lane,wire_length_um,211258
 syenite_fp,bench_ray_latency_cycles,77
 syenite_fp,bench_result_interval_cycles,32
-syenite_fp,bench_virus_end_ns,19369.6
-syenite_fp,bench_virus_start_ns,19355.3
-syenite_fp,cell_area_um2,5872.5
-syenite_fp,core_area_um2,276581
-syenite_fp,die_area_um2,277391
-syenite_fp,excepted_endpoints,494
+syenite_fp,bench_virus_end_ns,19368.7
+syenite_fp,bench_virus_start_ns,19354.4
+syenite_fp,cell_area_um2,5219.39
+syenite_fp,core_area_um2,269938
+syenite_fp,die_area_um2,270738
+syenite_fp,excepted_endpoints,486
 syenite_fp,exceptions,9
-syenite_fp,hold_slack_ns,-0.23679
+syenite_fp,hold_slack_ns,0.001624
 syenite_fp,max_delays_ns,0.893
 syenite_fp,period_ns,0.893
-syenite_fp,power_mw,544.654
-syenite_fp,setup_slack_ns,-0.033243
+syenite_fp,power_mw,532.821
+syenite_fp,setup_slack_ns,-0.008705
 syenite_fp,synth_cells,24039
-syenite_fp,timed_endpoints,68754
-syenite_fp,wire_length_um,620925
+syenite_fp,timed_endpoints,69018
+syenite_fp,wire_length_um,648773

@@ -176,9 +176,56 @@ own scene only:
 The worst hold slack of that session at FF went from -18.74 to -52.23 ps. A delay cell put in front of
 ``column[0].u_status_pipe/stage[0][15]`` kept the assigned arc and moved that path to -19.74 ps.
 
+The fifth top, before and after its ECO stage
+---------------------------------------------
+
+``make top-eco`` ran the check on the fifth routed top before its ECO (``build/eco_boundary``, lane views of
+the rebuilt lane before its leaf move) and sourced the corrections in its functional sessions, which took the
+session's worst hold at FF from -42.7 ps to +5.1 ps. ``make own-boundary`` then ran on the whole runs of both
+levels after the ECO stage. Worst hold at FF in ps, view and flat, for the lane outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Before the ECO, view
+     - Before, flat
+     - After the ECO, view
+     - After, flat
+   * - ``mbist_done``
+     - 19.3
+     - -19.3
+     - 50.7
+     - 12.1
+   * - ``mbist_fail``
+     - 16.9
+     - -42.7
+     - 62.9
+     - -7.4
+   * - ``res_valid``
+     - 83.7
+     - 21.8
+     - 84.0
+     - 22.0
+   * - ``res_data``
+     - 58.8
+     - 23.2
+     - 59.3
+     - 23.6
+   * - ``ray_error``
+     - 51.6
+     - 17.2
+     - 51.2
+     - 17.0
+
+The view still reads every lane output 34 to 74 ps better than flat. After the ECO, flat hold at the lane
+boundary misses only on ``mbist_fail`` (-7.4 ps, ``u_lane1/mbist_fail[6]`` into column 1's status pipe). The
+lane's views changed between the two runs, since the lane's ECO moved six clock leaves after the top's ECO
+had read the corrections, so the after-column is not the corrected view that the ECO repaired against. The
+table is ``build/own/boundary/func.table`` (``BOUNDARY PASS``, 16 groups).
+
 Not run
 -------
 
-The ECO stage itself was not run with the corrections, so the number of delay cells and the flat hold after
-it are open. The test-mode ECO sessions read no correction. ``mbist`` and ``scan_capture`` were not compared.
+The test-mode ECO sessions read no correction. ``mbist`` and ``scan_capture`` were not compared.
 The figures rest on the typical-only fakeram views and are estimates.

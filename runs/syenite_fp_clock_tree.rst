@@ -354,3 +354,16 @@ delay than the 18 ps step assumes and spread the registers over 100 ps. The top 
 first buffers along their legs and the gates free to move 10 um in the spread (``flow/syenite_fp/config.mk``,
 ``top_pre_cts.tcl``, ``spread_clock_cells.tcl``). Its gate copies rose from 455 to 714, since the registers of
 a gate now spread further, and its clock-cell area from 383 to 553 um2.
+
+The fifth top was built so, at 8 threads (``make top-final``): 738 gate copies, target 863.2 ps at SS (lane
+view latency 257.9 ps, that of the rebuilt lane before its leaf move), 7,259 registers within -40 to +20 ps of
+it (14, 6,038 and 1,207 in the three bins), lane registers 856.3 to 870.0 ps with one to three delay buffers a
+lane pin, the APB tree at 870.7 ps against the core's 857.2 ps with seven delay cells. The spread left no
+window over 2.6 times the mean, and the tree step ended with setup -0.20 ps, hold met with 1,355 cells and
+clock cells at 2.68 times the mean at (210.5, 160.3) um, the same after routing and the ECO stage. Global
+route had no overflow and read -43.5 ps after repair, on the enables of column 2's merge gate copies, which
+now stand further apart; detailed route ended with 0 violations.
+
+The APB tree's seven HB4xp67 delay cells end at its root, so the last one drives the whole tree: sign-off read
+39.18 fF on its output against 23.04 fF and 485.65 ps of clock slew at 54 APB registers at TT. The tree step
+now ends that chain with a BUFx12f; the change has not yet been built.

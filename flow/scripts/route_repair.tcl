@@ -20,4 +20,16 @@ if {[file exists $eco_report] && [file size $eco_report] == 0} {
   global_connect
 }
 
+# SUPPLY PINS
+# global_connect passes over dont_touch cells, which left the top's trunk, taps and clock muxes, built by
+# script and kept from repair, with 102 supply pins on no net in the fifth top. Their flag is lifted for it.
+set kept [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -332,6 +332,13 @@ while {[register_arrival clk] - [register_arrival pclk] > 30.0 && $added < 30} {
   estimate_parasitics -placement
   incr added
 }
+# A BUFx12f drives the APB tree, since the weak delay cell read 39 fF against its 23 fF limit there in the
+# fifth top.
+if {$added > 0} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [lindex $apb_loads 0]] \
+    -load_pins $apb_loads -buffer_name apb_tree_driver
+  estimate_parasitics -placement
+}
 utl::info FLW 979 [format "APB tree delayed by %d cells at its root: registers at %.1f ps against the core's %.1f ps." \
   $added [register_arrival pclk] [register_arrival clk]]
 
