@@ -20,7 +20,7 @@ LANE_LOGS = $(WORK)/logs/asap7/fp_lane/base
 TOP_RESULTS = $(WORK)/results/asap7/syenite_fp/base
 
 .PHONY: test lane-synth lane-place lane-gp lane-dp lane-timing lane-cts lane-grt lane-route lane-final lane-eco lane-abstract top-synth top-place top-bumps top-final top-eco lane-signoff top-signoff \
-  lane-grid-before signoff early \
+  lane-grid-before top-grid-before signoff early \
   early-lane early-top check-floorplan check-floorplan-cases signoff-function signoff-function-top \
   signoff-function-lane flow-checks four-state four-state-cases gcell-border-cases \
   clean-flow
@@ -122,18 +122,21 @@ top-final: top-place
 # The top's ECO, as the lane's: hold and setup on the routed top with sign-off's parasitics, as variant eco.
 # Hold in each test mode is repaired in a session of its own with that mode's sign-off constraints, after a
 # functional session that writes the setup slack guarding its delay cells. The changes are routed last.
-# The functional sessions time the lane pins with the corrections that the boundary check writes from the
-# flat timing of this database and the lane's.
+# Every session times the lane pins with the corrections that the boundary check writes from the flat timing
+# of this database and the lane's in its mode (the fifth top met scan-mode hold on the views and missed it flat
+# by 23.2 ps at FF, at lane scan pins).
 TOP_ECO = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS = $(WORK)/results/asap7/syenite_fp/eco
 TOP_ECO_SPEF = $(CURDIR)/build/signoff/syenite_fp.eco_input/parasitics
 TOP_ECO_BOUNDARY = build/eco_boundary
-TOP_ECO_CORRECTIONS = $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/func.fast.view.correction.tcl \
-  $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/func.slow.view.correction.tcl
+mode_corrections = $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/$(1).fast.view.correction.tcl \
+  $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/$(1).slow.view.correction.tcl
+TOP_ECO_CORRECTIONS = $(call mode_corrections,func)
 
 top-eco: top-final
 	signoff run signoff/syenite_fp.toml --only parasitics -j $(TOP_CORES) -D odb=$(TOP_RESULTS)/6_final.odb --out build/signoff/syenite_fp.eco_input
-	$(MAKE) -j2 own-boundary BOUNDARY_MODES=func OWN=$(TOP_ECO_BOUNDARY) TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+	$(MAKE) -j4 own-boundary BOUNDARY_MODES='func scan_shift scan_capture' OWN=$(TOP_ECO_BOUNDARY) \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
 	  TOP_SIGNOFF=build/signoff/syenite_fp.eco_input LANE_SIGNOFF=$(LANE_VIEWS_INPUT) \
 	  LANE_NETLIST=$(LANE_VIEWS_INPUT)/layout/final.v
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -145,7 +148,8 @@ top-eco: top-final
 	    SIGNOFF_MODE=func ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' \
 	    ECO_BOUNDARY_CORRECTIONS='$(TOP_ECO_CORRECTIONS)' run && \
 	  $(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_scan_hold.tcl RUN_LOG_NAME_STEM=6_eco_$$mode \
-	    SIGNOFF_MODE=$$mode ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' run || exit 1; \
+	    SIGNOFF_MODE=$$mode ECO_SPEF_FILES='$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef' \
+	    ECO_BOUNDARY_CORRECTIONS="$(call mode_corrections,$$mode)" run || exit 1; \
 	done
 	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair run
@@ -161,16 +165,26 @@ top-signoff: top-eco
 	signoff run signoff/syenite_fp.toml -j $(TOP_CORES)
 
 lane-grid-before: lane-eco
-	GRID_DB=$(LANE_ECO_RESULTS)/6_final.odb GRID_OUT=$(WORK)/fp_lane_grid_before.odb \
-	  openroad -no_init -exit scripts/lane_grid_before.tcl > $(WORK)/fp_lane_grid_before.log
+	GRID_LEVEL=fp_lane GRID_DB=$(LANE_ECO_RESULTS)/6_final.odb GRID_OUT=$(WORK)/fp_lane_grid_before.odb \
+	  openroad -no_init -exit scripts/grid_before.tcl > $(WORK)/fp_lane_grid_before.log
 	signoff run signoff/fp_lane.toml --only power,ir -D odb=$(WORK)/fp_lane_grid_before.odb \
 	  --out build/signoff/fp_lane.grid_before
+
+# The top's grid without its hot-spot fix, judged by sign-off's IR run and by the spread-load run of the own
+# checks (make own-ir-spread-before), which reads this database.
+TOP_GRID_BEFORE = $(WORK)/syenite_fp_grid_before.odb
+top-grid-before: top-eco
+	GRID_LEVEL=syenite_fp GRID_DB=$(TOP_ECO_RESULTS)/6_final.odb GRID_OUT=$(TOP_GRID_BEFORE) \
+	  openroad -no_init -exit scripts/grid_before.tcl > $(WORK)/syenite_fp_grid_before.log
+	signoff run signoff/syenite_fp.toml --only power,ir -j $(TOP_CORES) -D odb=$(TOP_GRID_BEFORE) \
+	  --out build/signoff/syenite_fp.grid_before
 
 # Every level from a clean checkout to GDS, both whole runs, the project's own checks, the hand-off views,
 # which take sign-off's parasitics, the power-virus activity and the size table. A level's run that fails stops nothing else, and make reports it at the end.
 signoff:
 	$(MAKE) -k -j3 lane-signoff top-signoff lane-grid-before
-	$(MAKE) -k -j4 own-checks own-cases views pin-order-case activity activity-case size-table
+	$(MAKE) -k -j4 own-checks own-cases views pin-order-case activity activity-case size-table top-grid-before
+	$(MAKE) own-ir-spread-before
 
 # CHECKS
 $(WORK)/fp_lane.settings: flow/common.mk flow/fp_lane/config.mk

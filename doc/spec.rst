@@ -639,8 +639,11 @@ so at the workload's own power the whole path may drop 3% / 1.25 = 2.4%. The top
 which it adds these estimates. In the signed-off lane a bank counts 4.67 mW (3.01 mW of internal power on its
 clock pin, which the view charges on every edge, 0.13 mW of leakage, a little switching power and the 1.5 mW
 estimate) and the table 5.72 mW, so the lane's macros count 43.0 mW in all, of its 64.3 mW. IR drop is judged at that load, which is 28.5 mW a lane above the estimates
-alone. The hot-spot fix halves the M5 and M6 strap pitch over the exponential lanes and makes M7 and
-M8 denser over the same place at the top. IR figures are kept before and after it.
+alone. The hot-spot fix halves the M5 and M6 strap pitch over the exponential lanes and adds a second set of
+M7 pairs, half a pitch over, above the same place in each lane at the top. IR figures are kept before and
+after it (``make lane-grid-before``, ``make top-grid-before`` and ``make own-ir-spread-before``). The grid's
+M5 pairs stop 2 um short of each macro, so each channel between two banks gets added M5 pairs until no point
+of its rows lies more than 2.0 um from one (the grid leaves 2.5 um between its pairs elsewhere).
 
 The power virus is the workload run of the testbench. Every lane runs at full rate on random voxels, with
 rays whose weights swing between extremes every plane, and the rays of all eight lanes start in step. With

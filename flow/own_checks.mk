@@ -208,7 +208,8 @@ $(OWN)/ir_spread/lane_power.map: FORCE | $(OWN)/ir_spread
 	MAP_DB=$(LANE_SIGNOFF)/layout/final.odb MAP_POWER=$(LANE_SIGNOFF)/power/instances.tsv MAP_TILE=5.4 MAP_OUT=$@ \
 	  $(OPENROAD_SESSION) scripts/lane_power_map.tcl > $@.log
 
-ir_spread = SPREAD_DB=$(TOP_SIGNOFF)/layout/final.odb SPREAD_NET=$(1) SPREAD_PROJECT=$(CURDIR) SPREAD_VOLTS=0.7 \
+SPREAD_DB ?= $(TOP_SIGNOFF)/layout/final.odb
+ir_spread = SPREAD_DB=$(SPREAD_DB) SPREAD_NET=$(1) SPREAD_PROJECT=$(CURDIR) SPREAD_VOLTS=0.7 \
   SPREAD_POWER=$(TOP_SIGNOFF)/power/instances.tsv SPREAD_MAP=$(OWN)/ir_spread/lane_power.map SPREAD_LANE_MW=$(2) \
   SPREAD_CONFIG=signoff/syenite_fp.toml SPREAD_OUT=$(3).voltage.csv SPREAD_LIMIT_PCT=$(TOP_LIMIT_PCT) \
   openroad -no_init -threads 4 -exit scripts/ir_spread.tcl > $(3).log 2>&1
@@ -217,6 +218,16 @@ own-ir-spread: $(OWN)/ir_spread/lane_power.map
 	$(call ir_spread,VDD,$(LANE_MW),$(OWN)/ir_spread/VDD); vdd=$$?; \
 	  $(call ir_spread,VSS,$(LANE_MW),$(OWN)/ir_spread/VSS); vss=$$?; \
 	  grep -h '^IR_SPREAD' $(OWN)/ir_spread/VDD.log $(OWN)/ir_spread/VSS.log; test $$vdd -eq 0 -a $$vss -eq 0
+
+# The same run on the top's grid without its hot-spot fix (make top-grid-before), for the table that compares
+# both. It reports the figures, whatever they are, and fails only where a run leaves no figure.
+own-ir-spread-before: SPREAD_DB = build/flow/syenite_fp_grid_before.odb
+own-ir-spread-before: $(OWN)/ir_spread/lane_power.map
+	mkdir -p $(OWN)/ir_spread_before
+	for net in VDD VSS; do \
+	  $(call ir_spread,$$net,$(LANE_MW),$(OWN)/ir_spread_before/$$net); \
+	  grep '^IR_SPREAD ' $(OWN)/ir_spread_before/$$net.log || exit 1; \
+	done
 
 # Lanes at four times their power must fail, with the worst drop on a lane's strap.
 own-ir-spread-case: $(OWN)/ir_spread/lane_power.map | $(OWN)/cases

@@ -25,8 +25,8 @@ hold depends on the skew between branches. And the plan wants the macros on the 
 Experiments on the tree
 -----------------------
 
-We rebuilt the tree alone on the same placed database, with the fast libraries and no repair, and read the
-spread of clock arrival over the lane's scan flops at FF.
+The tree was rebuilt alone on the same placed database, with the fast libraries and no repair, and the
+spread of clock arrival over the lane's scan flops at FF was read.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ centre at (25.5, 88.0) um; the interpolator's at (67.3, 72.4) um against (65.1, 
 per cluster would not move the subtrees. The registers of four trees share the strip, and each tree puts its
 own leaves among them.
 
-On the placed lane at the new outline (187.164 x 140.4 um) we rebuilt the tree three ways and read the check on
+On the placed lane at the new outline (187.164 x 140.4 um) the tree was rebuilt three ways and the check read on
 the database after the tree.
 
 .. list-table::
@@ -101,3 +101,43 @@ Larger clusters take buffers out everywhere, so the mean falls with the worst wi
 moves clock buffers out of any window over 2.6 times the mean, largest first, to the nearest place within
 15 um where no window then exceeds it. On the placed lane it moved 26 buffers, and legalization moved cells by
 at most 0.9 um. ``lane_post_cts.tcl`` runs it after the macros' clock buffers go in and before timing repair.
+
+Branch balance on the routed lane (two attempts, not kept)
+----------------------------------------------------------
+
+The lane's skew, the mean of early and late clock arrival at its registers, read 84.4 ps at SS against 80 ps
+on the rebuilt lane of commit 282482f (``make own-skew``). Its registers' latest arrival at SS, with
+sign-off's parasitics of that lane, grouped by the buffer or gate that clocks them (a script outside the
+flow, on ``eco/6_final.odb``):
+
+- the exponential lane's gated branch, 993 registers under about 45 leaves: 270.2 to 276.7 ps;
+- the free tree: 277.1 ps (east leaves) to 337.9 ps (leaves in the west strip by the clk pin);
+- the stepper's gated branch, about 150 registers under 16 leaves: 326.9 to 362.9 ps, rising with the
+  leaf's index rather than its distance.
+
+Two ways of delaying the early branches in the lane's ECO, on the same database and parasitics, with the
+branches chosen top-down (the highest branch whose registers all lie more than 78 ps before the latest one
+and can move by the difference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers before
+     - Registers after
+     - Why
+   * - a clock buffer ahead of each such branch (BUFx4f, then BUFx12f placed at the branch's pin with clock
+       wires estimated on M5)
+     - 270.2 to 362.9 ps
+     - 313.5 to 414.1 ps (BUFx4f), 303.1 to 383.5 ps (BUFx12f)
+     - the buffer changes the net above the branch, whose extracted wires give way to estimates, and that
+       moves the whole tree
+   * - the branch's root buffer or clock gate one size weaker (BUFx24 to BUFx16f), which changes no net
+     - 270.2 to 362.9 ps
+     - every branch tried came earlier, by 0.3 to 5 ps (``clkbuf_1_1__f_clk``: 270.2 to 265.5 ps), and no
+       change stood
+     - the lighter input load speeds the net above more than the weaker drive slows the branch
+
+Neither change went into the flow, and the skew stays open in the README's table with its figure. Leads
+not yet tried: balance the branches at the tree step with clock wires estimated as they are routed, or
+speed up the stepper's late leaves, whose arrivals rise with their index.

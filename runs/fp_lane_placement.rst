@@ -8,10 +8,10 @@ The first synthesis of the lane with ``EXP_LANES`` = 1 gave 46,078 cells (5,590 
 With ``EXP_LANES`` = 2 it gave 60,268 cells, so ``EXP_LANES`` stays at 1, the value nearest the planned
 26,000 cells. Both counts are well above that estimate.
 
-We sized the core from these figures:
+The core was sized from these figures:
 
 - scan swap adds 0.073 um2 a flop, which gives about 5,840 um2 of scan netlist
-- tree, repair and hold buffers add 8 to 24%, and we take the middle, 16%, which gives 6,770 um2
+- tree, repair and hold buffers add 8 to 24%, and the middle, 16%, is taken, which gives 6,770 um2
 - taps take about 130 um2 and the nine macros 7,022 um2
 - at 52% this needs a core of 26,800 um2
 
@@ -32,7 +32,7 @@ The stock flow repairs only design rules before the tree. The first placed lane 
    Endpoint: u_interp/partial_high[0][19]$_DFF_P_
 
 The worst paths were the voxel-by-weight partial products, placed as ABC mapped them, 27 to 28 cells deep.
-We added setup repair to the detailed placement step (``post_detail_place.tcl``). On the next RTL it found
+Setup repair was added to the detailed placement step (``post_detail_place.tcl``). On the next RTL it found
 109 failing endpoints, resized 280 cells (211 of them to SLVT), inserted 16 buffers and left 12% of the cells
 SLVT.
 

@@ -4,7 +4,7 @@ Lane boundary, view against flat
 The top's flow and its ECO time each lane by the lane's Liberty view of one corner, which ``make
 lane-abstract`` writes from the routed lane with the lane's own tree latency inside its checks and
 clock-to-output arcs. The own flat check times both netlists with both extractions. Where the two disagree
-at a lane pin, the ECO repairs hold there against the wrong figure. We compared them path by path with
+at a lane pin, the ECO repairs hold there against the wrong figure. They are compared path by path by
 ``make own-boundary`` (``scripts/boundary_paths.tcl`` and ``scripts/boundary_table.tcl``).
 
 Run
@@ -12,7 +12,7 @@ Run
 
 The inputs were the fourth routed top before its ECO stage (the flow's ``6_final.v`` and sign-off's SS and FF
 parasitics of that database), the lane at its closure outline after its ECO (sign-off's netlist and
-parasitics) and the lane's slow and fast views written from that lane. We ran the modes ``func`` and
+parasitics) and the lane's slow and fast views written from that lane. The run covered the modes ``func`` and
 ``scan_shift``, two sessions at a time, in 23 min. A flat session took 7 to 10 min and up to 6.2 GB, a view
 session about 3.5 min and 1.7 GB.
 

@@ -9,8 +9,8 @@ TNS over 812 endpoints, every one on a path into or out of a lane. The top's clo
 lane's Liberty arcs carry the lane's own tree (hold 160 to 217 ps, clock to output from 465 ps). Placement
 repair had also cloned the clock mux and buffered the clock nets.
 
-We set each lane's clock pin 317 ps early until the tree is built (the lane's tree latency in its slow view),
-and kept the clock muxes and clock nets untouched until then (``top_floorplan.tcl``). The second placement
+Each lane's clock pin was set 317 ps early until the tree is built (the lane's tree latency in its slow view),
+and the clock muxes and clock nets were kept untouched until then (``top_floorplan.tcl``). The second placement
 ended at -477 ps and -3.56 ns over 13 endpoints, all of them ``scan_en`` and ``mbist_mode`` into the lanes.
 Sign-off holds both by case analysis in every mode. All six chains formed (5 x 1,452 or 1,451 flops on clk,
 1 x 54 on pclk), and the pclk chain ends on ``u_preset_sync/stage2``.
@@ -42,7 +42,7 @@ Clock tree
      - a daisy chain, with 510 ps between the lanes' pins
 
 The kept set-up (``top_pre_cts.tcl``, ``top_post_cts.tcl``) moves the clock muxes beside their ports, takes
-the lanes off the clock before the tree, and feeds them after it by an H-tree of our own: a buffer at the
+the lanes off the clock before the tree, and feeds them after it by the project's own H-tree: a buffer at the
 centre, one a half, one a column and one at each lane's pin. That spread the lanes' pins over 54 ps. The
 register tree is then delayed at its root until its registers meet the lanes' registers, whose arrival is the
 pin's plus the latency in the lane's view.
@@ -62,7 +62,7 @@ so it was stopped.
 The database after the tree holds 9,939 of the top's cells west of x = 50 um, 1,192 um2 in all. Of these,
 2,754 are hold buffers (of 4,061 in the top) and 3,815 belong to column 0. Column 0's lanes take their inputs
 there, and their views ask for hold well after the top's clock edge, since OpenSTA subtracts the lane's tree
-latency at each check on a lane input. We take that as the first lead for the next run: hold at the lanes'
+latency at each check on a lane input. That is the first lead for the next run: hold at the lanes'
 inputs as the views state it, against flat timing of the same paths, before the pins and the spine are
 changed.
 
@@ -85,8 +85,8 @@ with no common path credited between a reference pin and a register. Each of the
 needs about 90 ps of delay at FF, and the platform bars the HB delay cells, so the repair strung ten BUFx2 a
 bit.
 
-We freed HB1xp67 to HB4xp67 for hold repair alone (HB4xp67 gives 29 ps at FF for 0.102 um2, BUFx2 11 ps for
-0.073 um2) and ran setup repair first. The flow also stopped repairing setup from ``rst_n`` and ``presetn``
+HB1xp67 to HB4xp67 were freed for hold repair alone (HB4xp67 gives 29 ps at FF for 0.102 um2, BUFx2 11 ps for
+0.073 um2) and setup repair ran first. The flow also stopped repairing setup from ``rst_n`` and ``presetn``
 after the tree. Their input delay counts from the mean arrival while the 893 ps bound ignores latency, so the
 flow read -459 ps on each synchronizer's first stage, which sign-off judges as an asynchronous crossing.
 
@@ -250,8 +250,8 @@ buffers to meet them. The tree is now a structure of its own, built by ``top_clo
 flow's step (the specification, Clock distribution): the muxes beside the clock ports, a trunk of repeaters
 along the middle of the spine, a tap buffer at each channel feeding the lane pins and the register groups of
 that channel, two groups for the port registers, and the tree builder given only the group nets
-(``-clk_nets``, ``-no_insertion_delay``). Every group is then delayed to the latest lane's registers. We judged
-each version on the third top's placed database (old lane views, lane tree 253.6 ps in the slow view), at SS
+(``-clk_nets``, ``-no_insertion_delay``). Every group is then delayed to the latest lane's registers. Each version was
+judged on the third top's placed database (old lane views, lane tree 253.6 ps in the slow view), at SS
 with placement parasitics.
 
 .. list-table::

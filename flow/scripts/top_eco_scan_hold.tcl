@@ -5,6 +5,12 @@
 # wrote.
 source $::env(FLOW_SCRIPTS)/top_eco_view.tcl
 
+# LANE BOUNDARY
+# This mode's corrections of the lane pins, as in top_eco.tcl
+foreach correction $::env(ECO_BOUNDARY_CORRECTIONS) {
+  source $correction
+}
+
 # FUNCTIONAL SETUP SLACK
 set functional [dict create]
 set stream [open $::env(RESULTS_DIR)/6_eco_setup_slack.txt]
@@ -44,10 +50,13 @@ foreach inst [$block getInsts] {
 # smaller of this mode's own and the functional one less the guards already placed on any path through the
 # pin. A cell delays every path through its pin, and the pins of its fan-in and fan-out, traced also through
 # the arcs that this mode's constants block, take that pin's guards as theirs where these are larger. A path
-# through a pin that took a cell in this round waits for the next round, which times the cell.
+# through a pin that took a cell in this round waits for the next round, which times the cell. A cell goes
+# only where the slack covers its guard and a setup margin: on the fifth top an HB4xp67 at column 0's main
+# gate enable, guarded by 90 ps against 92.8 ps of slack, cost 101.5 ps once routed (setup -8.7 ps at SS).
 set cells {{HB4xp67_ASAP7_75t_L 90} {HB3xp67_ASAP7_75t_L 75} {HB2xp67_ASAP7_75t_L 60}
   {HB1xp67_ASAP7_75t_L 45} {BUFx2_ASAP7_75t_L 35}}
-set smallest_guard [lindex $cells end 1]
+set setup_margin 15
+set smallest_guard [expr {[lindex $cells end 1] + $setup_margin}]
 set hold_margin 5
 set guarded [dict create]
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
@@ -100,7 +109,7 @@ for {set round 1} {$round <= 12} {incr round} {
       }
       foreach pair $cells {
         lassign $pair cell guard
-        if {$spare >= $guard} {
+        if {$spare >= $guard + $setup_margin} {
           break
         }
       }
