@@ -67,3 +67,42 @@ Its sign-off run fixed the hold and slew items and the parasitics, and left two 
 The ECO's hold repair sees input hold paths that sign-off passes, so the next round repairs hold only at the
 endpoints that sign-off names. The scan ports get their buffers in the flow, after stitching and before
 routing.
+
+Supply straps in the bank channels
+----------------------------------
+
+The lane rebuilt with the flow of commit fca00c7 and the ECO of commit b7df39f failed static IR alone in its
+whole run: VDD 0.808% at ``clkload38`` (107.352, 31.32) um and VSS 0.833% at ``u_interp/place11016``
+(107.406, 31.05) um, against 0.8%. Both sit in the 10 um pin channel between banks 2 (ending at
+x = 100.288 um) and 3 (starting at x = 110.304 um). The grid's M5 pairs stop 2 um short of each macro, so
+the channel's rows from x = 102.288 to 108.304 um reached one pair only, at 103.44 um, and its east end lay
+4.6 um from it.
+
+The lane's grid (``lane_pdn.tcl``) now adds M5 pairs in each channel between two banks until no point of its
+rows lies more than 2.0 um from a pair (the grid leaves 2.5 um between pairs elsewhere): three pairs in each
+bank row, at x = 51.180, 79.404 and 106.572 um (``FLW-0944``). The lane was rebuilt from its floorplan with
+the same flow otherwise (6 threads) and routed to 0 violations, and its ECO stage (commit d51bd28) repaired
+setup and hold and routed to 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - VDD
+     - VSS
+     - Run
+   * - rebuilt lane of commit 282482f, no channel pairs
+     - 0.808% in the channel
+     - 0.833% in the channel
+     - whole run of that commit
+   * - lane with the channel pairs, hot-spot fix in place
+     - 0.672% at ``clkbuf_2_1__f_clk_regs`` (36.126, 68.04) um
+     - 0.434% at the same buffer
+     - whole run, ``signoff run signoff/fp_lane.toml -j 4 --record``
+   * - the same database with the grid as before the hot-spot fix
+     - 0.712% at ``u_exp/g_lane[0].u_exp_lane/weighted_low[15]`` (167.049, 84.24) um
+     - 0.697% at a leaf of the exponential lane's tree (166.914, 84.51) um
+     - ``make lane-grid-before``
+
+The worst drop now sits by the free tree's second-level buffer in the west strip, and the exponential lanes
+stay under the limit with or without the hot-spot fix on this lane.

@@ -3,18 +3,18 @@ fp_lane,bench_ray_latency_cycles,77
 fp_lane,bench_result_interval_cycles,32
 fp_lane,bench_virus_end_ns,19368.7
 fp_lane,bench_virus_start_ns,19354.4
-fp_lane,cell_area_um2,6394.76
+fp_lane,cell_area_um2,6394.55
 fp_lane,core_area_um2,26025.7
 fp_lane,die_area_um2,26277.8
 fp_lane,excepted_endpoints,0
 fp_lane,exceptions,1
-fp_lane,hold_slack_ns,0.004458
+fp_lane,hold_slack_ns,0.004575
 fp_lane,period_ns,0.893
-fp_lane,power_mw,64.662
-fp_lane,setup_slack_ns,0.006422
+fp_lane,power_mw,64.673
+fp_lane,setup_slack_ns,0.001387
 fp_lane,synth_cells,46078
 fp_lane,timed_endpoints,30362
-fp_lane,wire_length_um,211258
+fp_lane,wire_length_um,211494
 syenite_fp,bench_ray_latency_cycles,77
 syenite_fp,bench_result_interval_cycles,32
 syenite_fp,bench_virus_end_ns,19368.7

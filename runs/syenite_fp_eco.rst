@@ -190,3 +190,47 @@ its own pins before they route (``flow/scripts/gcell_border_pins.tcl``). The lar
 
 After the repair session no such end remains on a standard-cell pin, and SE of ``contents[86]``, ``contents[91]`` and
 ``contents[23]`` is reached at one of its access points.
+
+The sixth top: APB tree and test-mode hold
+------------------------------------------
+
+The sixth top was built from its tree step with the flow of commit 282482f, whose tree step ends the APB
+tree's delay chain with a BUFx12f driver. The chain's length was measured before that driver went in: seven
+HB4xp67 cells looked enough while the last one's slew, driving the whole APB tree, held the registers back,
+and with the driver in place the APB registers clocked at 586.0 ps against the core's 857.2 ps (placement
+estimates, ``FLW-0979``). In the test modes ``scan_clk`` drives both trees, so paths from the APB side into
+the core needed that difference as hold delay. The first ECO on this top, which also took the test modes'
+lane-boundary corrections, read the test-mode hold before repair at -280.4 ps (SS) and -265.0 ps (FF) over
+76 register endpoints in ``scan_capture``, and twelve rounds of delay cells left -93.3 ps on 38 endpoints
+at FF (``scan_shift``: -15.9 ps on 15). That ECO was stopped during its route.
+
+The tree step now puts the driver in first and adds delay cells ahead of it while it measures them
+(``delay_apb_tree`` in ``flow/scripts/register_arrival.tcl``), and the ECO adds the cells that a top built
+before that lacks. On the sixth top it added four HB4xp67 cells with sign-off's parasitics: APB registers at
+888.2 ps against the core's 905.6 ps (``FLW-0994``, slow corner, latest arrival). The test modes' hold
+repair then ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst hold before (FF, registers)
+     - Rounds
+     - Worst hold after, SS and FF
+   * - ``scan_capture``, first ECO (no APB cells)
+     - -265.0 ps, 76 endpoints
+     - 12, 25 paths without setup slack for a cell at the end
+     - -93.3 ps at FF, 38 endpoints
+   * - ``scan_capture``, with the APB cells
+     - -142.9 ps, 76 endpoints
+     - 10
+     - +12.2 ps and +5.2 ps
+   * - ``scan_shift``, with the APB cells
+     - +6.8 ps (ports +1.6 ps)
+     - 3
+     - +22.5 ps and +6.8 ps
+
+Each test-mode session now also times the lane pins with that mode's corrections from the boundary check,
+and places a delay cell only where functional setup covers its guard and 15 ps more: on the fifth top an
+HB4xp67 at column 0's main gate enable, guarded by 90 ps against 92.8 ps of slack, cost 101.5 ps once routed
+and left setup at -8.7 ps.

@@ -55,6 +55,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# APB TREE
+# The tree step measures the APB tree's delay chain with its BUFx12f driver in place now (top_post_cts.tcl).
+# The sixth top was built before that, and its APB registers clocked 271 ps ahead of the core's, so in the
+# test modes, where scan_clk drives both trees, hold from the APB side into the core missed by up to 280 ps.
+# A top built so gets the missing delay cells here, ahead of the driver.
+source $::env(FLOW_SCRIPTS)/register_arrival.tcl
+set apb_driver [get_cells -quiet apb_tree_driver*]
+if {[llength $apb_driver] == 1} {
+  set added [delay_apb_tree $apb_driver 30.0 20 0]
+  utl::info FLW 994 [format "APB tree: %d more delay cells, registers at %.1f ps against the core's %.1f ps." \
+    $added [register_arrival pclk] [register_arrival clk]]
+}
+
 # REPAIR
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning

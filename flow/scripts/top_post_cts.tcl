@@ -4,18 +4,7 @@ set microns [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # The mean arrival at the top's own registers of a clock, late at the slow corner, in ps
-proc register_arrival {{clock clk}} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match u_lane*/clk [get_full_name $pin]]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
+source $::env(FLOW_SCRIPTS)/register_arrival.tcl
 
 proc lane_arrival {lane} {
   return [get_property [get_pins $lane/clk] arrival_max_rise]
@@ -323,22 +312,16 @@ foreach lane $lanes {
 # core's, so every path between the two sides would miss hold in shift and capture. The APB tree is delayed
 # at its root until its registers meet the core's mean arrival. Its 10 ns period and its port budgets, which
 # count from that arrival, take the latency.
+# A BUFx12f drives the APB tree, since the weak delay cell read 39 fF against its 23 fF limit there in the
+# fifth top, and it goes in first: the delay cells are then measured as they will stand. Measured before the
+# driver, seven cells looked enough while the last one's slew held the registers back, and the sixth top's
+# APB registers clocked 271 ps ahead of the core's.
 set apb_root [get_full_name [lindex [get_cells apb_clock_root*] 0]]
 set apb_loads [get_pins -of_objects [get_nets -of_objects [get_pins $apb_root/Y]] -filter "direction == input"]
-set added 0
-while {[register_arrival clk] - [register_arrival pclk] > 30.0 && $added < 30} {
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects [lindex $apb_loads 0]] \
-    -load_pins $apb_loads -buffer_name apb_tree_delay
-  estimate_parasitics -placement
-  incr added
-}
-# A BUFx12f drives the APB tree, since the weak delay cell read 39 fF against its 23 fF limit there in the
-# fifth top.
-if {$added > 0} {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [lindex $apb_loads 0]] \
-    -load_pins $apb_loads -buffer_name apb_tree_driver
-  estimate_parasitics -placement
-}
+set apb_driver [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [lindex $apb_loads 0]] \
+  -load_pins $apb_loads -buffer_name apb_tree_driver]
+estimate_parasitics -placement
+set added [delay_apb_tree $apb_driver 30.0 30 1]
 utl::info FLW 979 [format "APB tree delayed by %d cells at its root: registers at %.1f ps against the core's %.1f ps." \
   $added [register_arrival pclk] [register_arrival clk]]
 

@@ -1,0 +1,36 @@
+# Mean arrival at SS of a clock's rising edge at the top's own registers, leaving out the lanes' clock pins
+proc register_arrival {{clock clk}} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match u_lane*/clk [get_full_name $pin]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay cells ahead of the APB tree's driver until its registers come within `within` ps of the core's mean
+# arrival, at most `most` cells. With `estimate` 1 the wires are estimated from placement after each cell;
+# with 0 (an ECO with read parasitics) the new nets take the resizer's estimates. Returns the number added.
+proc delay_apb_tree {driver within most estimate} {
+  set delay_cell [get_lib_cells HB4xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cell
+  set location [[sta::sta_to_db_inst $driver] getLocation]
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set xy [list [expr {[lindex $location 0] / double($microns)}] [expr {[lindex $location 1] / double($microns)}]]
+  set added 0
+  while {[register_arrival clk] - [register_arrival pclk] > $within && $added < $most} {
+    set input [get_pins [get_full_name $driver]/A]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+      -buffer_name apb_tree_delay -location $xy
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    incr added
+  }
+  set_dont_use $delay_cell
+  return $added
+}
