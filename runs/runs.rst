@@ -297,6 +297,54 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - 0 router violations, DRC (551 of 2,754 windows) and LVS pass; IR 3.253% VDD, 2.944% VSS (1.384% and 1.006% spread)
      - 808.656 x 334.8 um
+   * - fp_lane, rebuilt from its floorplan with M5 pairs in the bank channels (commit d51bd28, 6 threads)
+     - detailed route, fill, GDS
+     - 0.0 after the ECO's repair
+     - 0
+     - +6.26 in the ECO's view
+     - 0
+     - 0 router violations (flow and ECO)
+     - 187.164 x 140.4 um, 52.08% used
+   * - same lane, whole sign-off run (``signoff run signoff/fp_lane.toml -j 4 --record``)
+     - whole run, SIGNOFF PASS (28 passed)
+     - +1.39
+     - 0
+     - +4.58
+     - 0
+     - 0; DRC and LVS pass; IR 0.672% VDD, 0.434% VSS
+     - 187.164 x 140.4 um
+   * - same lane, grid as before the hot-spot fix (``make lane-grid-before``)
+     - power and IR only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - IR 0.712% VDD, 0.697% VSS
+   * - syenite_fp, sixth top: tree step with the APB driver of commit 282482f, routed (8 threads)
+     - GDS
+     - +0.70 (flow's final report)
+     - not read
+     - -8.45 (flow's final report)
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - same layout, first ECO with the test modes' corrections (stopped in its route)
+     - ECO placement
+     - +6.5 in the ECO's view
+     - 0
+     - scan_capture -93.3 at FF on 38 endpoints after 12 rounds (APB registers 271 ps early)
+     - 0
+     - not routed
+     - 808.656 x 334.8 um
+   * - same layout, ECO of commit 3cd88d5 (four APB delay cells ahead of the driver), whole sign-off run (10 threads, 49 min)
+     - whole run, SIGNOFF FAIL (26 passed; slack, electrical; IR open)
+     - -10.5 (6 endpoints)
+     - -25.7
+     - +2.8 (every mode and corner)
+     - 0
+     - 0 router violations, DRC (deck, all rules) and LVS pass; clock slew 57.8 ps; IR 3.254% VDD, 2.945% VSS (1.380% and 1.003% spread)
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -12,60 +12,78 @@ the APB registers.
 
 *The routed lane (187.164 x 140.4 um): eight banks in two rows with facing pairs, the table at the east edge,
 and the denser M6 straps of the hot-spot fix over the exponential lanes east of the banks. The picture is
-written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the lane's `eco/6_final.odb`.*
+written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the signed-off lane's `eco/6_final.odb`,
+with three added M5 pairs in each bank row's channels.*
 
-**Status: neither level is signed off.** The lane's whole run passes 26 checks and fails static IR alone:
-VDD 0.808% and VSS 0.833% against 0.8%, in the 10 um channel between banks 2 and 3, whose row ends one M5
-strap feeds. The top's whole run passes hold in every mode and port skew, and misses setup by 8.7 ps on 5 port
-paths into a clock gate's enable, clock slew and capacitance on the APB tree behind its delay cells, and IR,
-where the command's own figure is a `tool:` row and the project's stand-in passes. The figures below come
-from one layout of each level, built this way: the lane rebuilt from its tree with the flow of commit
-fca00c7 and its ECO stage of commit b7df39f, and the top placed and routed with the flow of commit fca00c7
-and its ECO stage of commit 8ca801b, followed by the route repair session of the commit that carries this
-README. The stages were run one by one (runs/runs.rst); `make signoff` has not yet been run end to end from a
-clean checkout.
+**Status: the lane is signed off; the top is not.** The lane's whole run gives SIGNOFF PASS (28 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable): setup +1.39 ps, hold +4.58 ps, IR
+VDD 0.672% and VSS 0.434% against 0.8%. The top's whole run passes 26 checks, hold in every mode and corner, clock slew, port skew, DRC and LVS among them, and misses setup by 10.5 ps on 6 endpoints of a reset-tree path and slew on one pin (0.40 ns against 0.32 ns); its IR figure is a `tool:` row, for which the project's stand-in passes. The figures below come from one layout of each level:
+the lane rebuilt from its floorplan with the flow of commit d51bd28 (M5 pairs in the bank channels) and its
+ECO stage, and the top rebuilt from its tree step with the flow of commit 282482f and the ECO stage of commit
+3cd88d5 (four delay cells ahead of the APB tree's driver, test-mode hold repair with the lane boundary's
+corrections). The stages were run one by one (runs/runs.rst); `make signoff` has not yet been run end to end
+from a clean checkout, and no release has been made.
 
 The RTL is frozen (see *RTL freeze* in the specification). Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-The lane's figures come from its whole run, `signoff run signoff/fp_lane.toml -j 5 --record`
+The lane's figures come from its whole run, `signoff run signoff/fp_lane.toml -j 4 --record`
 (build/signoff/fp_lane/report.json, recorded in runs/signoff.csv), and the top's from its whole run,
 `signoff run signoff/syenite_fp.toml -j 10 --record` (build/signoff/syenite_fp/report.json). The own checks
-ran on those runs' databases and parasitics with the targets in the last column.
+(`make own-checks`) ran on the same databases; the top's parasitics and power for them came from a partial
+run of the same command on the same database (`--only parasitics,power`), while its whole run went on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Result interval, one lane, `EXP_LANES` = 1 | 32 cycles | 32 | lane whole run, bench workload |
 | Ray latency, input to result register | 80 cycles | 77 | same run |
-| Lane cells at synthesis | 52,000 (1.5 times that in the netlist) | 46,078 (51,374 placed) | same run, size check |
-| Lane setup slack, SS, `func` and `mbist` | 0 | +6.42 ps | lane whole run |
-| Lane hold slack, every mode and corner | 0 | +4.46 ps | same run |
-| Lane slew, capacitance, port buffers | Liberty's and the SDC's limits | met | same run |
+| Lane cells at synthesis | 52,000 (1.5 times that in the netlist) | 46,078 (51,372 placed) | same run, size check |
+| Lane setup slack, SS, `func` and `mbist` | 0 | +1.39 ps | lane whole run |
+| Lane hold slack, every mode and corner | 0 | +4.58 ps | same run |
+| Lane slew, capacitance, port skew, clock slew | the limits | met (clock slew 43.4 ps at TT) | same run |
 | Lane DRC, LVS, routing | clean | clean | same run |
-| Lane IR drop, workload power | 0.8% a rail | VDD 0.808%, VSS 0.833% (VDD 1.289% before the ECO moved six clock leaves out of the bank channels) | same run |
-| Lane power in the virus window | none | 64.66 mW, macros 43.0 mW | same run |
+| Lane IR drop, workload power | 0.8% a rail | VDD 0.672%, VSS 0.434% | same run |
+| Lane power in the virus window | none | 64.67 mW, macros 43.0 mW | same run |
 | Lane utilization, routed | 52% within one point | 52.08% | `make own-utilization` |
-| SLVT share | at most 35% | lane 17.02%, top 11.02% of cells | `make own-slvt-share` |
-| Lane clock skew | 80 ps | 84.4 ps at SS, 72.5 ps at FF | `make own-skew`, lane part |
+| SLVT share | at most 35% | lane 17.02%, top 11.00% of cells | `make own-slvt-share` |
+| Lane clock skew | 80 ps | 90.0 ps at SS, 77.5 ps at FF | `make own-skew`, lane part |
 | Clock-buffer density in 20 x 20 um windows | 3 times the mean | lane 2.64, top 2.68 | `make own-clock-buffer-density` |
 | Coverage of the RTL | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | both whole runs |
 | Mutants | 85% of 30, 70% of 20 in control | lane 100% and 100%; top 100% and 100% | both whole runs |
-| Top setup, SS, `func` and `mbist` | 0 | -8.7 ps on 5 endpoints, `tile_valid` into the enable of column 0's main clock gate | top whole run |
-| Top hold, every mode and corner | 0 | met (+1.6 ps worst) | same run |
-| Top port skew, `clk` at SS | 44.65 ps | met | same run |
-| Top clock slew at TT | 60 ps | 485.65 ps on 54 of 7,313 clock pins, the APB registers behind their delay cells | same run |
-| Top capacitance and slew | 23.04 fF on the delay cell's output; 320 ps | 39.18 fF at SS on `apb_tree_delay9304/Y`, the APB tree's last delay cell; 0.72 ns at SS on 56 pins behind it | same run |
-| Top DRC, LVS, routing | clean | clean (router 0; deck 0 on the 551 of 2,754 windows that it ran) | same run |
-| Top IR drop, workload power (sign-off) | 1.6% a rail | VDD 3.253%, VSS 2.944%, at lane centres (a fault of the command, below) | same run |
-| Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 1.384%, VSS 1.006%, at the west channel's clock cells | `make own-ir-spread` |
-| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 2.74%, VSS 2.30% (lane's sign-off figure plus the top's spread figure) | `make own-ir-sum` |
-| Top power in the virus window | none | 532.8 mW (lanes 517.3 mW, clock 13.5 mW) | top whole run |
-| Skew across levels, flat | 100 ps | 107.8 ps at SS, 90.7 ps at FF | `make own-skew`, flat part |
-| Flat timing of the whole hierarchy | 0 | setup -0.6 ps at SS (`func`, `mbist`); hold at FF -21.0 ps (`func`, `mbist`), -7.4 ps (`scan_shift`), -23.2 ps (`scan_capture`) | `make own-flat-timing` |
+| Top setup, SS, `func` and `mbist` | 0 | -10.5 ps on 6 endpoints, `u_reset_tree/column_reset[1]` into column 2's merge | top whole run |
+| Top hold, every mode and corner | 0 | met (+2.8 ps worst, test modes at FF) | same run |
+| Top port skew, `clk` at SS | 44.65 ps | 37.1 ps | same run |
+| Top clock slew at TT | 60 ps | 57.8 ps | same run |
+| Top capacitance and slew | Liberty's limits; 320 ps | capacitance met; slew 0.40 ns at SS on one pin, `place8109/A` | same run |
+| Top DRC, LVS, routing | clean | clean (router 0, deck 0) | same run |
+| Top IR drop, workload power (sign-off) | 1.6% a rail | VDD 3.254%, VSS 2.945%, at lane centres (a fault of the command, below) | same run |
+| Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 1.380%, VSS 1.003%, at the west channel's clock cells | `make own-ir-spread` |
+| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 2.565%, VSS 1.796% (lane's sign-off figure plus the top's spread figure) | `make own-ir-sum` |
+| Top power in the virus window | none | 532.9 mW (lanes 517.4 mW, clock 13.4 mW) | top whole run |
+| Skew across levels, flat | 100 ps | 109.4 ps at SS, 88.9 ps at FF | `make own-skew`, flat part |
+| Flat timing of the whole hierarchy | 0 | setup -9.7 ps at SS (`func`, `mbist`); hold at FF -23.3 ps (`func`, `mbist`), -9.7 ps (`scan_shift`), -26.4 ps (`scan_capture`) | `make own-flat-timing` |
 | Scan flush, routed netlists | every chain repeats its input | lane 4 chains, 3,364 flops; top with its lanes 38 chains, 34,225 flops | `make own-scan-shift` |
 | Scan chains in one clock domain | every chain | 6 top chains, each in one domain | `make own-scan-domains` |
+
+IR before and after the hot-spot fixes (the lane's second M5 and M6 straps over the exponential lanes, the top's
+second M7 pairs over the same place in each lane), worst static drop per rail at the workload's power:
+
+| Level and run | Rail | Before the fix | After the fix | Runs |
+|---|---|---|---|---|
+| Lane, sign-off | VDD | 0.712% | 0.672% | `make lane-grid-before`; lane whole run |
+| Lane, sign-off | VSS | 0.697% | 0.434% | same |
+| Top, sign-off (`tool:` row) | VDD | 3.261% | 3.254% | `make top-grid-before`; top whole run |
+| Top, sign-off (`tool:` row) | VSS | 2.946% | 2.945% | same |
+| Top, lanes' power spread | VDD | 1.380% | 1.380% | `make own-ir-spread-before`; `make own-ir-spread` |
+| Top, lanes' power spread | VSS | 1.002% | 1.003% | same |
+| Both levels at 1.25 times (lane sign-off plus top spread) | VDD | 2.615% | 2.565% | sums of the rows above; `make own-ir-sum` |
+| Both levels at 1.25 times | VSS | 2.124% | 1.796% | same |
+
+The top's worst drop sits in the west channel's clock cells (spread run) or at the lane centres (sign-off's
+point load), away from the fix, so its figures hardly move; the lane's worst drop moves from the exponential
+lanes to the free tree's buffer in the west strip.
 
 The IR analysis of `signoff` draws each hardened lane's power at the middle of each of the lane's M6 supply
 straps. In the top's `ir/VDD.current.csv` of this run, every M6 segment of `u_lane0`'s straps next to
@@ -77,14 +95,14 @@ map, scaled to the lane's 64.66 mW. The IR sum takes the lane's sign-off figure 
 
 ![Routed top](doc/images/syenite_fp_routed.png)
 
-*The fifth routed top after its ECO stage (808.656 x 334.8 um) with its M8 and M9 straps and the V7 and V8
+*The sixth routed top after its ECO stage (808.656 x 334.8 um) with its M8 and M9 straps and the V7 and V8
 cuts hidden: eight lanes in two rows of four, the spine between the rows and the channels between the
 columns. Written by `scripts/layout_picture.tcl` (`LAYOUT_ROUTING=1`, `LAYOUT_HIDE_LAYERS="V7 M8 V8 M9"`,
 `LAYOUT_PIXELS=1200`) from the top's `eco/6_final.odb`.*
 
 ![Top after its clock tree](doc/images/syenite_fp_cts.png)
 
-*The fifth top after its clock tree step: the top's cells spread along the spine and into the channels at a
+*The fifth top after its clock tree step (the sixth was built the same way): the top's cells spread along the spine and into the channels at a
 placement density of 0.20, so that its clock cells stay within three times their mean.*
 
 The figures rest on the typical-only fakeram views, so every timing and power figure is an estimate. The run
@@ -99,7 +117,7 @@ records are in `runs/`.
 | `constraints/` | One SDC a level, mode chosen by `SIGNOFF_MODE` (`func`, `scan_shift`, `scan_capture`, `mbist`) |
 | `flow/` | ORFS settings by level and the project's Tcl hooks: floorplan, pins, macros, grid, taps, scan, repair |
 | `signoff/` | Sign-off configuration of each level, with the locked limits |
-| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan flush of both levels, flat timing, skew, utilization, SLVT share, clock-buffer density, IR sum, the top's IR with spread lane power, the lane's grid before the hot-spot fix, lane boundary in view and flat timing, layout picture, pin order, power-virus activity (`make activity`), size table (`make size-table`) |
+| `scripts/` | Project checks: floorplan and scan targets, placed timing, four-state reset simulation, scan flush of both levels, flat timing, skew, utilization, SLVT share, clock-buffer density, IR sum, the top's IR with spread lane power, both levels' grids before their hot-spot fixes, lane boundary in view and flat timing, layout picture, pin order, power-virus activity (`make activity`), size table (`make size-table`) |
 | `tests/` | Inputs that the checks must reject (`tests/cases/`), and the benches of the four-state and scan shift simulations |
 | `doc/` | Specification, interface note, integration notes, generated pin orders and power-virus summary, design review |
 | `runs/` | Run table and records |
@@ -118,7 +136,8 @@ and its failing case, the lane flow through global placement, `signoff run --ear
 synthesized top, and the floorplan check with its failing case.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the lane with its ECO stage), runs the
-whole `signoff run` of each level, the lane's IR run without the hot-spot fix, and the project's own checks
+whole `signoff run` of each level, the IR runs of both levels without their hot-spot fixes (`make
+lane-grid-before`, `make top-grid-before`, `make own-ir-spread-before`), and the project's own checks
 with their failing cases (`flow/own_checks.mk`): flat timing of the whole hierarchy in sta in every mode at
 both corners, skew per lane and across levels, lane utilization, SLVT share, clock-buffer density, IR of both
 levels per rail at 1.25 times, the top's IR with each lane's power spread over its supply straps (a stand-in
@@ -126,30 +145,29 @@ for the sign-off IR figure, see above), the scan flush of every chain of both le
 each of the top's chains, and the paths across the lane pins timed with the lanes' Liberty views and flat, side
 by side. It also writes the hand-off views of both levels and their pin orders (`make views`, listed in the
 integration notes). It takes several hours and runs outside CI. The top's ECO stage runs the lane boundary
-check on the routed top first, and its functional sessions time the lane pins with the corrections that it
-writes (record *Lane boundary, view against flat*).
+check on the routed top first in `func`, `scan_shift` and `scan_capture`, and each of its sessions times the
+lane pins with the corrections that it writes for its mode (record *Lane boundary, view against flat*).
 
 ## Open items
 
 Each sign-off miss below stands in `signoff/pending` with its figure, from the whole runs named above, and each
 own-check miss in the same file under its check's name.
 
-- Lane IR: VDD 0.808% and VSS 0.833% against 0.8% in the channel between banks 2 and 3, where the row ends
-  meet one M5 strap. Moving the clock leaves out took VDD from 1.289%; the cells left there are logic. The
-  fix is a strap over that channel in the lane's grid, which needs a lane rebuild.
-- Lane skew 84.4 ps at SS against 80 ps, and flat skew 107.8 ps at SS against 100 ps, both set by the lane's
-  own tree: the stepper's plane address registers come latest and the exponential lane's attenuation
-  registers earliest.
-- Top setup: -8.7 ps on 5 endpoints, `tile_valid` into the enable of column 0's main clock gate. The gate's
-  copies spread further at a placement density of 0.20, and its enable runs to each of them.
-- Top clock slew (485.65 ps on 54 APB clock pins at TT) and capacitance (39.18 fF on `apb_tree_delay9304/Y`):
-  the APB tree's delay cells at its root end in an HB4xp67 that drives the whole tree. The tree step now ends
-  the chain with a BUFx12f (`top_post_cts.tcl`); that change has not yet run.
-- Flat hold at FF: -21.0 ps in `func` and `mbist` from `u_apb/request_index` into `u_core_regs/lane_enable`,
-  behind the same APB tree, and -7.4 ps and -23.2 ps in the scan modes. Flat setup -0.6 ps.
-- Top IR from sign-off (VDD 3.253%, VSS 2.944%) is set by the command's point load at each lane strap's middle
-  (a `tool:` row); the spread-load stand-in passes at 1.384% and 1.006%.
-- IR before and after the hot-spot fixes was not run on these layouts (`make lane-grid-before` and the top's
-  variant without its denser M7 and M8).
-- `make signoff` has not been run end to end from a clean checkout; each of its stages was run on its own.
+- Top setup: -10.5 ps on 6 endpoints at SS, `u_reset_tree/column_reset[1]` into `column[2].u_merge/grant[1]`.
+  The ECO repairs setup against sign-off's wires of the base and estimates on its new nets; flat timing reads
+  the same path at -9.7 ps.
+- Top slew: 0.40 ns at SS on `place8109/A`, one repair buffer's input, against 0.32 ns.
+- Lane skew 90.0 ps at SS against 80 ps, and flat skew 109.4 ps at SS against 100 ps, both set by the lane's
+  own tree: the stepper's plane address registers come latest and the exponential unit's earliest. Two ways of
+  delaying the early branches in the lane's ECO were tried and not kept (record *Branch balance on the routed
+  lane*).
+- Flat hold at FF: -23.3 ps in `func` and `mbist`, -9.7 ps in `scan_shift` and -26.4 ps in `scan_capture`, on
+  paths from the `scan_in` ports into the lanes' first scan flops. The lane boundary check, whose corrections
+  steer the ECO's repair, compares the lanes' functional pins and not their scan pins, and sign-off, which
+  times the lanes by their views, passes these paths. Flat setup -9.7 ps is the top's setup miss above.
+- Top IR from sign-off (VDD 3.254%, VSS 2.945%) is set by the command's point load at each lane strap's middle
+  (a `tool:` row, tried again with signoff 1.6d with the same figures); the spread-load stand-in passes at
+  1.380% and 1.003%.
+- `make signoff` has not been run end to end from a clean checkout; each of its stages was run on its own, and
+  release 1.0 has not been made.
 - The fakeram views are typical only, so every timing and power figure is an estimate.
