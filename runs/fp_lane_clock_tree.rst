@@ -141,3 +141,75 @@ and can move by the difference):
 Neither change went into the flow, and the skew stays open in the README's table with its figure. Leads
 not yet tried: balance the branches at the tree step with clock wires estimated as they are routed, or
 speed up the stepper's late leaves, whose arrivals rise with their index.
+
+Branch buffers off their loads (tree step)
+------------------------------------------
+
+The lane of commit 0ad8be4 was rebuilt to placement (4 threads) and the tree step was run alone on that
+placement, read by the lane's skew check on estimated wires (``SKEW_ESTIMATE=1``). The stock tree step read
+102.8 ps, with the same pattern as the routed lane: the exponential lane's branch at 309.6 to 329.0 ps, the free tree at 307.6 to
+403.4 ps and the stepper's branch at 369.0 to 410.4 ps. Without the clock cell spread the same tree read
+69.2 ps, so the spread added 33.6 ps. It moved 24 cells to the nearest free place, two of them buffers above
+the leaves::
+
+   clkbuf_0_u_stepper\/step_clk   fanout 16   (30.8, 82.9) -> (30.8, 67.8) um
+   clkbuf_2_1__f_clk_regs         fanout 18   (35.3, 83.2) -> (35.3, 68.0) um
+
+Both went 15 um south of leaves that lie between 70 and 101 um. Every stepper leaf came 20 to 72 ps later,
+the most on the leaves farthest north (``clkbuf_4_9_0``, 338.9 to 410.4 ps), which is the rise with the leaf
+index seen on the routed lane. The 14 free leaves below the second buffer came 36 to 45 ps later, and one of
+them, moved 16 um itself, 94 ps. The remaining 69 ps came
+from buffers that the builder leaves at the branch points of its H-tree: ``clkbuf_2_3__f_clk_regs`` stood
+47.5 um from the weighted median of its twelve leaves at the east edge, whose registers were the latest of
+the tree. Neither a larger buffer distance (30 um: 103.3 ps, 40 um: 69.2 ps, both without the spread),
+``-balance_levels`` (no change) nor a tree built with the platform's clock resistance (93.8 ps) helped.
+
+``lane_post_cts.tcl`` now puts each buffer that drives other clock cells at the weighted median of its driver
+and loads, weighted by pin capacitance, before the macros' clock buffers go in. ``spread_clock_cells`` takes
+an order: with ``stretch`` it ranks every candidate place of every cell in the window by the added wire to
+each pin times that pin's load, so a branch buffer moves only when no cheaper move is left. The top keeps the
+nearest-place order, which gave the same 24 moves and the same placement as before on the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Skew (ps)
+     - Registers (ps)
+     - Clock cells, worst window
+     - After repair, setup / hold (ps)
+   * - stock
+     - 102.8
+     - 307.6 to 410.4
+     - 287, 2.59 times the mean
+     - -32.4 / +10.0
+   * - stretch order alone
+     - 79.9
+     - 309.5 to 389.4
+     - 287, 2.70
+     - not run
+   * - branch buffers on their loads, nearest-place spread
+     - 80.7
+     - 280.3 to 361.0
+     - 287, 2.69
+     - not run
+   * - both, kept
+     - 57.4
+     - 282.7 to 340.2
+     - 287, 2.70
+     - -38.5 / +10.1
+
+With both, the exponential lane's branch reads 282.7 to 303.6 ps, the free tree 289.3 to 340.2 ps and the
+stepper's branch 301.2 to 333.5 ps. The worst clock pin slew at SS fell from 46.1 to 35.6 ps. Setup after the
+tree step's repair read 6.1 ps worse than with the stock tree, at ``u_interp/partial_low[0][23]``, and hold
+repair added 723 buffers against 724.
+
+The same two trees read 70.8 and 48.6 ps with clock wires estimated on M5, as the flow estimates them, and
+75.5 and 47.4 ps with the parasitics of a global route (clock on M4 to M6). The signed-off lane, built by the
+same scripts, read 90.0 ps routed.
+
+The lane was then built with the new tree from a clean build folder to its ECO stage (``make lane-signoff``,
+6 threads, the flow's own thread count). With sign-off's extraction of the final lane, the skew check reads
+52.6 ps at SS (235.4 to 288.0 ps) and 41.8 ps at FF, against 90.0 and 77.5 ps on the lane of release 1.0.
+The ECO stage ended at +4.8 ps setup and +7.2 ps hold in its view, as on the old tree. The top has not been
+rebuilt with this lane.

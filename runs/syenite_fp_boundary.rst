@@ -224,8 +224,57 @@ lane's views changed between the two runs, since the lane's ECO moved six clock 
 had read the corrections, so the after-column is not the corrected view that the ECO repaired against. The
 table is ``build/own/boundary/func.table`` (``BOUNDARY PASS``, 16 groups).
 
+Scan chain pins
+---------------
+
+The sixth top met hold at the lanes' ``scan_in`` pins on the views and missed it flat by 23.3 ps at FF, because
+the check had left out the scan pins. The top joins them straight to its scan ports, whose input delays count
+from the mean clock arrival of the registers that a session times, and the two timings reach different means.
+The check now takes the scan pins too, with a top port standing for the top-side register, so that the
+correction carries the difference of the port references as well. Setup from ``scan_in`` and to ``scan_out``
+is a false path outside shift in both timings, and the table lists such a check as ``unconstrained`` apart
+from one that only one timing holds, which still fails.
+
+On the routed top of release 1.0 before its ECO (the check of the commit after 0ad8be4, run by hand on the databases of that run), worst slack
+in ps at the scan pins, hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and group
+     - View
+     - Flat
+     - Corrected view
+     - Paths
+   * - ``func``, ``scan_in``
+     - 21.7
+     - -30.2
+     - -30.2
+     - 32
+   * - ``func``, ``scan_out``
+     - 184.3
+     - 107.4
+     - 107.4
+     - 32
+   * - ``scan_shift``, ``scan_in``
+     - 10.8
+     - -15.1
+     - -15.1
+     - 32
+   * - ``scan_capture``, ``scan_in``
+     - 16.9
+     - -33.3
+     - -33.3
+     - 32
+
+The view reads up to 711 ps more hold slack than flat at ``scan_in[1]`` and ``scan_in[2]`` of some lanes
+(``u_lane3/scan_in[1]``: 763.1 ps in the view, 51.8 ps flat in ``func``), so those pins' corrections are large,
+while each pin has one path and its corrected slack equals the flat one. All three tables pass with 18 groups.
+The ECO's functional session with these corrections left one port path at -96.7 ps at FF after its six hold
+rounds, and the ``scan_capture`` session's delay cells brought every mode's hold in its view to +5.0 ps.
+
 Not run
 -------
 
-The test-mode ECO sessions read no correction. ``mbist`` and ``scan_capture`` were not compared.
+``mbist`` was not compared.
 The figures rest on the typical-only fakeram views and are estimates.

@@ -19,16 +19,18 @@ switch $corner {
 }
 
 # BOUNDARY PINS
-# Every lane pin but the clock, the supplies, the mode selects, which every sign-off mode holds constant, and
-# the scan chain pins. The top joins those straight to its scan ports, whose delays count from the mean clock
-# arrival of the registers that a session times, so that the two timings start them at different times.
+# Every lane pin but the clock, the supplies and the mode selects, which every sign-off mode holds constant.
+# The scan chain pins are joined straight to the top's scan ports, whose delays count from the mean clock
+# arrival of the registers that a session times. The two timings therefore start those paths at different
+# times, and the correction carries that difference too (flat hold missed by 23.3 ps at FF on such paths
+# while the view met it).
 set left_out {clk VDD VSS test_mode scan_en mbist_mode}
 set boundary [dict create]
 foreach lane $lanes {
   foreach pin [get_pins $lane/*] {
     set name [get_full_name $pin]
     set direction [get_property $pin direction]
-    if {[file tail $name] in $left_out || [regexp {/scan_(in|out)\[} $name] || $direction ni {input output}} {
+    if {[file tail $name] in $left_out || $direction ni {input output}} {
       continue
     }
     dict set boundary $name $direction
@@ -41,8 +43,8 @@ puts "[llength $inputs] lane input pins and [llength $outputs] lane output pins"
 # PATHS
 # Paths are matched across the two timings by the lane pin that they cross and their top-side register.
 # In the view the lane pin is a point of the path. In the flat netlist it is the lane's net of the first or
-# last point inside the lane, which carries the port's name. Paths between two lanes or to a top port are
-# counted apart.
+# last point inside the lane, which carries the port's name. A top port stands for the top-side register.
+# Paths between two lanes are counted apart.
 proc lane_of {name} {
   foreach lane $::lanes {
     if {[string first "$lane/" $name] == 0} {
@@ -73,7 +75,6 @@ proc record_path {direction path_end} {
   }
   if {[string first / $top] < 0} {
     incr ::ports
-    return
   }
   if {$direction eq "input"} {
     foreach pin $points {
@@ -126,7 +127,7 @@ proc boundary_paths {} {
     incr searched
   }
   puts "[dict size $::found] boundary paths by lane pin and top-side register after $searched searches of one pin,\
-    $::between_lanes paths between lanes and $::ports paths of top ports left out"
+    $::between_lanes paths between lanes left out and $::ports paths of top ports kept"
   return $::found
 }
 

@@ -51,6 +51,7 @@ proc figure {value} {
 }
 
 set untimed {}
+set unconstrained {}
 set rows {}
 set largest [dict create setup 0 hold 0]
 foreach group [lsort [dict keys $groups]] {
@@ -60,7 +61,21 @@ foreach group [lsort [dict keys $groups]] {
     foreach timing {view flat corrected} {
       if {[dict exists $slacks $check $timing $group]} {
         dict set found $timing [dict values [dict get $slacks $check $timing $group]]
-      } elseif {$timing ne "corrected"} {
+      }
+    }
+
+    # A check that the constraints leave out in both timings (setup from scan_in outside shift) is listed
+    # apart. One timed in only one of them is a miss.
+    set missing {}
+    foreach timing {view flat} {
+      if {[llength [dict get $found $timing]] == 0} {
+        lappend missing $timing
+      }
+    }
+    if {[llength $missing] == 2} {
+      lappend unconstrained $group/$check
+    } else {
+      foreach timing $missing {
         lappend untimed $group/$check/$timing
       }
     }
@@ -155,6 +170,9 @@ set line [format "BOUNDARY %s table=%s groups=%d largest_hold_diff_ps=%s largest
 foreach check {hold setup} {
   lassign [dict get $residual $check] low high
   append line " ${check}_residual_ps=[figure $low]..[figure $high]"
+}
+if {[llength $unconstrained] > 0} {
+  append line " unconstrained=[join $unconstrained ,]"
 }
 if {[llength $untimed] > 0} {
   append line " untimed=[join $untimed ,]"

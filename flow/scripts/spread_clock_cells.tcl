@@ -3,8 +3,9 @@
 # tree builder puts every subtree's upper levels where its registers are densest, and subtrees of different
 # gates meet there. Clock buffers in a window over the given multiple of the mean move to the nearest place,
 # at most radius um away, where no window then exceeds it, leaves first and largest first, and no closer than
-# clearance um to a macro. Clock cells are counted as the project's density check counts them: every cell
-# that drives a net reaching a clock pin, through buffers, inverters and gates.
+# clearance um to a macro. With order stretch they go instead where they add the least clock delay. Clock
+# cells are counted as the project's density check counts them: every cell that drives a net reaching a
+# clock pin, through buffers, inverters and gates.
 
 proc clock_cell_driver {net} {
   foreach iterm [$net getITerms] {
@@ -99,9 +100,55 @@ proc spread_worst_around {i j} {
   return $worst
 }
 
+# Input capacitance of a cell's pin from its Liberty view, in the library's unit
+proc spread_pin_load {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists ::spread_pin_loads($key)]} {
+    set pins [get_lib_pins -quiet */$key]
+    set ::spread_pin_loads($key) [expr {[llength $pins] > 0 ? [get_property [lindex $pins 0] capacitance] : 0.0}]
+  }
+  return $::spread_pin_loads($key)
+}
+
+# What moving a clock cell from (x, y) to (new_x, new_y) costs in clock delay, taken as the added wire to
+# each pin times that pin's load: the path from its driver to its input, and the path from it to each of its
+# loads. A buffer that drives other buffers pays for each of them, so it stays by its branches unless no leaf
+# can leave the window.
+proc spread_stretch {inst x y new_x new_y} {
+  set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  set input_pin [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+  set input [$input_pin getNet]
+  set output [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+  set stretch 0.0
+  if {$input ne "NULL"} {
+    set source [clock_cell_driver $input]
+    if {$source ne ""} {
+      set box [[$source getInst] getBBox]
+      set source_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+      set source_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+      set added [expr {abs($new_x - $source_x) + abs($new_y - $source_y) - abs($x - $source_x) - abs($y - $source_y)}]
+      set stretch [expr {$added * [spread_pin_load $input_pin]}]
+    }
+  }
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+      set load_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+      set added [expr {abs($new_x - $load_x) + abs($new_y - $load_y) - abs($x - $load_x) - abs($y - $load_y)}]
+      set stretch [expr {$stretch + $added * [spread_pin_load $iterm]}]
+    }
+  }
+  return $stretch
+}
+
 # Clock gates move only when gate_radius is given, and no further than that, since each drives its registers
 # directly.
-proc spread_clock_cells {multiple radius clearance {gate_radius 0.0}} {
+proc spread_clock_cells {multiple radius clearance {gate_radius 0.0} {order distance}} {
   set block [ord::get_db_block]
   set microns [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
@@ -184,17 +231,18 @@ proc spread_clock_cells {multiple radius clearance {gate_radius 0.0}} {
       }
     }
 
-    set done 0
+    # MOVES
+    # With order "distance" each candidate, leaves and large cells first, takes the nearest place that fits.
+    # With order "stretch" every candidate's places are ranked together by the clock wire that the move
+    # adds, so that a buffer is not carried away from the leaves or registers that it drives.
+    set moves {}
+    set rank 0
     foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
       lassign $candidate width inst i j reach
-      set master [$inst getMaster]
-      set area [expr {[$master getWidth] * [$master getHeight] / $microns / $microns}]
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
-      set ::spread_area($i,$j) [expr {$::spread_area($i,$j) - $area}]
-      set best {}
-      for {set distance 2.5} {$distance <= $reach && $best eq {}} {set distance [expr {$distance + 2.5}]} {
+      for {set distance 2.5} {$distance <= $reach} {set distance [expr {$distance + 2.5}]} {
         for {set step 0} {$step < 16} {incr step} {
           set angle [expr {$step * 3.14159265 / 8.0}]
           set new_x [expr {$x + $distance * cos($angle)}]
@@ -214,21 +262,25 @@ proc spread_clock_cells {multiple radius clearance {gate_radius 0.0}} {
           if {$inside} {
             continue
           }
-          set ::spread_area($new_i,$new_j) [expr {$::spread_area($new_i,$new_j) + $area}]
-          set fits [expr {[spread_worst_around $new_i $new_j] <= $limit}]
-          set ::spread_area($new_i,$new_j) [expr {$::spread_area($new_i,$new_j) - $area}]
-          if {$fits} {
-            set best [list $new_x $new_y $new_i $new_j]
-            break
-          }
+          set cost [expr {$order eq "stretch" ? [spread_stretch $inst $x $y $new_x $new_y] : $rank}]
+          lappend moves [list $cost $inst $i $j $new_x $new_y $new_i $new_j]
+          incr rank
         }
       }
-      if {$best eq {}} {
+    }
+
+    set done 0
+    foreach move [lsort -real -increasing -index 0 $moves] {
+      lassign $move cost inst i j new_x new_y new_i new_j
+      set master [$inst getMaster]
+      set area [expr {[$master getWidth] * [$master getHeight] / $microns / $microns}]
+      set ::spread_area($i,$j) [expr {$::spread_area($i,$j) - $area}]
+      set ::spread_area($new_i,$new_j) [expr {$::spread_area($new_i,$new_j) + $area}]
+      if {[spread_worst_around $new_i $new_j] > $limit} {
+        set ::spread_area($new_i,$new_j) [expr {$::spread_area($new_i,$new_j) - $area}]
         set ::spread_area($i,$j) [expr {$::spread_area($i,$j) + $area}]
         continue
       }
-      lassign $best new_x new_y new_i new_j
-      set ::spread_area($new_i,$new_j) [expr {$::spread_area($new_i,$new_j) + $area}]
       $inst setLocation [expr {int(($new_x - [$master getWidth] / $microns / 2.0) * $microns)}] \
         [expr {int(($new_y - [$master getHeight] / $microns / 2.0) * $microns)}]
       incr moved
