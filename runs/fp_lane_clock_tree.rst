@@ -211,5 +211,35 @@ same scripts, read 90.0 ps routed.
 The lane was then built with the new tree from a clean build folder to its ECO stage (``make lane-signoff``,
 6 threads, the flow's own thread count). With sign-off's extraction of the final lane, the skew check reads
 52.6 ps at SS (235.4 to 288.0 ps) and 41.8 ps at FF, against 90.0 and 77.5 ps on the lane of release 1.0.
-The ECO stage ended at +4.8 ps setup and +7.2 ps hold in its view, as on the old tree. The top has not been
-rebuilt with this lane.
+The ECO stage ended at +4.8 ps setup and +7.2 ps hold in its view, as on the old tree. The lane's whole run
+(``signoff run signoff/fp_lane.toml -j 4``) gives SIGNOFF PASS with 28 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane of release 1.0
+     - Lane with the new tree
+   * - Setup, SS
+     - +1.39 ps
+     - +1.03 ps
+   * - Hold, FF
+     - +4.58 ps
+     - +4.34 ps
+   * - IR drop, VDD and VSS
+     - 0.672%, 0.434%
+     - 0.357%, 0.476%
+   * - Power in the virus window
+     - 64.67 mW
+     - 64.55 mW
+   * - Utilization, routed
+     - 52.08%
+     - 51.99%
+   * - Clock slew at TT
+     - 43.4 ps
+     - 43.7 ps
+   * - Lane skew, SS and FF
+     - 90.0 ps, 77.5 ps
+     - 52.6 ps, 41.8 ps
+
+The top has not been rebuilt with this lane.
