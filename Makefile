@@ -180,11 +180,15 @@ top-grid-before: top-eco
 	  --out build/signoff/syenite_fp.grid_before
 
 # Every level from a clean checkout to GDS, both whole runs, the project's own checks, the hand-off views,
-# which take sign-off's parasitics, the power-virus activity and the size table. A level's run that fails stops nothing else, and make reports it at the end.
+# which take sign-off's parasitics, the power-virus activity and the size table. A level's run that fails stops
+# nothing else, and the target fails at the end. The grid runs go with the whole runs, since a later make would
+# build their layouts again.
 signoff:
-	$(MAKE) -k -j3 lane-signoff top-signoff lane-grid-before
-	$(MAKE) -k -j4 own-checks own-cases views pin-order-case activity activity-case size-table top-grid-before
-	$(MAKE) own-ir-spread-before
+	status=0; \
+	$(MAKE) -k -j3 lane-signoff top-signoff lane-grid-before top-grid-before || status=1; \
+	$(MAKE) -k -j4 own-checks own-cases views pin-order-case activity activity-case size-table || status=1; \
+	$(MAKE) own-ir-spread-before || status=1; \
+	exit $$status
 
 # CHECKS
 $(WORK)/fp_lane.settings: flow/common.mk flow/fp_lane/config.mk

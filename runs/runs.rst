@@ -345,6 +345,54 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - 0 router violations, DRC (deck, all rules) and LVS pass; clock slew 57.8 ps; IR 3.254% VDD, 2.945% VSS (1.380% and 1.003% spread)
      - 808.656 x 334.8 um
+   * - release 1.0: ``make signoff`` on a clean clone of commit 0ad8be4, fp_lane flow (6 threads, detailed route 27 min)
+     - GDS, then ECO stage
+     - -27.3 (flow's final report), 0.0 after the ECO's repair
+     - -209 (flow), 0
+     - +7.2 in the ECO's view
+     - 0
+     - 0 router violations
+     - 187.164 x 140.4 um, 52.08% used
+   * - same run, lane whole run (``make lane-signoff``, 4 threads) and the release bars (``--release``)
+     - whole run, SIGNOFF PASS (28 passed), the same at the release bars
+     - +1.39
+     - 0
+     - +4.58
+     - 0
+     - 0; DRC and LVS pass; IR 0.672% VDD, 0.434% VSS (0.712% before the hot-spot fix)
+     - 187.164 x 140.4 um
+   * - same run, syenite_fp tree step (APB tree delayed by 12 cells, ``FLW-0979``) to GDS (8 threads, detailed route 30 min)
+     - GDS
+     - -3.48 (flow's final report)
+     - -3.48
+     - -54.4 in the ECO's view before repair
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - same run, top ECO stage (405 cells new or resized) and whole run (``make top-signoff``, 8 threads)
+     - whole run, SIGNOFF FAIL (26 passed; slack only for two stale pending rows; electrical and IR open)
+     - +2.2
+     - 0
+     - +1.4 (every mode and corner)
+     - 0
+     - 0 router violations, DRC (258 rules) and LVS pass; slew 0.575 ns on 11 pins of ``test_mode``; IR 3.254% VDD, 2.944% VSS
+     - 808.656 x 334.8 um
+   * - fp_lane with branch buffers on their loads (commit e0b0038), ``make lane-signoff`` (6 threads, whole run 4)
+     - whole run, SIGNOFF PASS (28 passed)
+     - +1.03
+     - 0
+     - +4.34
+     - 0
+     - 0; DRC and LVS pass; IR 0.357% VDD, 0.476% VSS; skew 52.6 ps at SS
+     - 187.164 x 140.4 um, 51.99% used
+   * - release top, ECO stage with the scan pins' boundary corrections (commit e0b0038, 4 threads)
+     - ECO route, stopped by hand
+     - +5.3 in the ECO's view
+     - 0
+     - +5.0 in the ECO's view, every mode
+     - 0
+     - the incremental route stopped in its third round on ``vector<bool>::_M_fill_insert`` (``FLW-0998``) and began the whole design again; stopped to free the machine for the release run's checks
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -234,3 +234,45 @@ Each test-mode session now also times the lane pins with that mode's corrections
 and places a delay cell only where functional setup covers its guard and 15 ps more: on the fifth top an
 HB4xp67 at column 0's main gate enable, guarded by 90 ps against 92.8 ps of slack, cost 101.5 ps once routed
 and left setup at -8.7 ps.
+
+Release 1.0: the top from a clean checkout
+------------------------------------------
+
+``make signoff`` rebuilt both levels from a clean clone of commit 0ad8be4 on a fresh machine. The lane came out
+as before, figure for figure. The top's tree step ran with the APB driver in place for the first time::
+
+   [INFO FLW-0979] APB tree delayed by 12 cells at its root: registers at 905.4 ps against the core's 898.2 ps.
+   [INFO FLW-0994] APB tree: 0 more delay cells, registers at 945.6 ps against the core's 961.4 ps.
+
+so the ECO added no APB cells, and its test-mode sessions started from -178.9 ps of hold at FF in
+``scan_capture`` (76 register endpoints) instead of the sixth top's -265.0 ps before its four added cells. The
+ECO changed 405 cells and its route ended with no violation. The whole run met setup (+2.2 ps at SS) and hold
+in every mode and corner (+1.4 ps, test modes at FF), so the reset-tree setup miss of the sixth top is gone.
+
+It missed slew on 11 pins at SS, all on the ``test_mode`` net::
+
+   fail slew/func/SS: 11 pins over; worst wire8847/A 0.5752 ns (at most 0.32), wire8844/A 0.4985 ns
+
+The ECO's ``repair_design`` found 9 slew faults and put 11 buffers into 9 nets (``RSZ-0038``). On
+``test_mode``, which runs from its port on the west edge to every lane, both clock muxes and the reset
+bypasses, it built chains of BUFx8 cells about 190 um apart (``wire8845`` at x = 9.2 um drives ``wire8844`` at
+x = 201.3 um, which drives ``wire8843`` at x = 400.5 um). Those segments met the slew limit on placement
+estimates and read 0.50 to 0.58 ns once routed. The repair of a new net rests on estimates until it is
+extracted, so the next step is a second pass on the ECO's routed result with its own extraction; it has not
+been run to its end (below).
+
+The scan pins' corrections (*Lane boundary, view against flat*) were tried on this top's routed database at
+4 threads. The functional session left one port path at -96.7 ps at FF after its six rounds, the
+``scan_capture`` session closed it, and the ECO's view met hold at +5.0 ps in every mode. Its incremental route
+stopped in its third round on an internal error of the router::
+
+   [WARNING FLW-0998] The route stopped (vector<bool>::_M_fill_insert): every signal wire is destroyed and the design is routed again.
+
+and the session then began to route the whole top again. It was stopped by hand, so neither the corrections'
+effect on flat hold nor the second pass has a routed result yet.
+
+``make signoff`` itself stopped after the top's whole run failed: its recipe ran its three lines in turn, so a
+failing level ended it before the own checks. Those were run by hand with the recipe's next two lines in the
+same build, and the recipe now keeps going and fails at its end. Its second line also named
+``top-grid-before``, whose prerequisite ``top-eco`` would have built the top's ECO again in a new make; the grid
+runs now go with the whole runs.
