@@ -657,14 +657,14 @@ Worst static drop at the workload's power, before and after the hot-spot fix (ru
      - 0.712%, 0.672%
      - 0.697%, 0.434%
    * - top, lanes' power spread over their straps
-     - 1.380%, 1.380%
-     - 1.002%, 1.003%
+     - 1.461%, 1.456%
+     - 1.402%, 1.396%
    * - top, sign-off's point load at each lane strap's middle
-     - 3.261%, 3.254%
-     - 2.946%, 2.945%
+     - 3.262%, 3.254%
+     - 2.945%, 2.944%
    * - both levels at 1.25 times (lane plus top spread)
-     - 2.615%, 2.565%
-     - 2.124%, 1.796%
+     - 2.716%, 2.660%
+     - 2.624%, 2.288%
 
 The power virus is the workload run of the testbench. Every lane runs at full rate on random voxels, with
 rays whose weights swing between extremes every plane, and the rays of all eight lanes start in step. With
