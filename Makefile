@@ -124,10 +124,14 @@ top-final: top-place
 # functional session that writes the setup slack guarding its delay cells. The changes are routed last.
 # Every session times the lane pins with the corrections that the boundary check writes from the flat timing
 # of this database and the lane's in its mode (the fifth top met scan-mode hold on the views and missed it flat
-# by 23.2 ps at FF, at lane scan pins).
+# by 23.2 ps at FF, at lane scan pins). The routed result is extracted once more, and each input that reads
+# over 90% of the 320 ps slew limit there gets a buffer of its own, for the reason given in top_eco_slew.tcl;
+# those few changes are routed again.
 TOP_ECO = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS = $(WORK)/results/asap7/syenite_fp/eco
 TOP_ECO_SPEF = $(CURDIR)/build/signoff/syenite_fp.eco_input/parasitics
+TOP_ECO_FINAL_SPEF = $(CURDIR)/build/signoff/syenite_fp.eco_final_input/parasitics
+TOP_ECO_SLEW_LIMIT = 288
 TOP_ECO_BOUNDARY = build/eco_boundary
 mode_corrections = $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/$(1).fast.view.correction.tcl \
   $(CURDIR)/$(TOP_ECO_BOUNDARY)/boundary/$(1).slow.view.correction.tcl
@@ -153,6 +157,12 @@ top-eco: top-final
 	done
 	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair run
+	signoff run signoff/syenite_fp.toml --only parasitics -j $(TOP_CORES) -D odb=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  --out build/signoff/syenite_fp.eco_final_input
+	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew \
+	  ECO_SPEF_FILES='$(TOP_ECO_FINAL_SPEF)/SS.spef $(TOP_ECO_FINAL_SPEF)/FF.spef' ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) run
+	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_slew_route run
+	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=6_slew_route_repair run
 	$(TOP_ECO) do-6_final.sdc do-6_report do-gds
 
 # SIGN-OFF

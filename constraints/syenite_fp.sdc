@@ -47,6 +47,12 @@ if {[info exists ::env(TOP_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# LANE INPUTS
+# The lanes' timing views carry no slew limit, so a lane's input pin took any slew: in release 1.0 the top
+# drove 22 lane inputs, scan_in pins from the west edge among them, at up to 2.4 ns at SS, while each lane
+# was signed off behind a BUFx4. Every pin is held to the kit cells' own limit of 320 ps.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # TEST MODES

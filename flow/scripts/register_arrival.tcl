@@ -22,15 +22,35 @@ proc delay_apb_tree {driver within most estimate} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set xy [list [expr {[lindex $location 0] / double($microns)}] [expr {[lindex $location 1] / double($microns)}]]
   set added 0
+  set last ""
   while {[register_arrival clk] - [register_arrival pclk] > $within && $added < $most} {
     set input [get_pins [get_full_name $driver]/A]
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
-      -buffer_name apb_tree_delay -location $xy
+    set last [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+      -buffer_name apb_tree_delay -location $xy]
     if {$estimate} {
       estimate_parasitics -placement
     }
     incr added
   }
   set_dont_use $delay_cell
+
+  # In the tree step, the last cell takes the size that brings the two arrivals closest. Each cell adds about
+  # 60 ps at SS, so a core tree that came 26 ps earlier than release 1.0's left the APB registers 31.6 ps after
+  # the core's.
+  if {$last ne "" && $estimate} {
+    set inst [sta::sta_to_db_inst $last]
+    set best ""
+    foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      estimate_parasitics -placement
+      set gap [expr {abs([register_arrival clk] - [register_arrival pclk])}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+    estimate_parasitics -placement
+  }
   return $added
 }

@@ -4,17 +4,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source $::env(FLOW_SCRIPTS)/hold_branches.tcl
 
-# TIMING VIEW
-# Parasitics first, then the functional constraints as sign-off reads them, for the reason given in
-# lane_eco.tcl.
-estimate_parasitics -placement
-foreach corner {slow fast} spef $::env(ECO_SPEF_FILES) {
-  read_spef -corner $corner $spef
+# The fillers go before any parasitics are read: removed later, they left the estimator with changes that it
+# had not taken in, and a repair that came next with nothing inserted before it stopped on EST-0104 (the second
+# pass of a top's ECO, which found its ports buffered already).
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(FLOW_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+# TIMING VIEW
+source $::env(FLOW_SCRIPTS)/eco_func_view.tcl
 
 # LANE BOUNDARY
 # The lanes' views and the flat timing of both levels disagree at the lane pins, so that hold repaired on the
@@ -26,12 +26,6 @@ foreach correction $::env(ECO_BOUNDARY_CORRECTIONS) {
 }
 report_worst_slack -max
 report_worst_slack -min
-
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
 
 # PORT BUFFERS
 # The scan clock's port reaches its clock muxes unbuffered, and a scan chain can end on its port.
@@ -80,10 +74,4 @@ report_worst_slack -min
 # The changes are placed here and routed after the test modes' hold repair, which needs each mode's sign-off
 # constraints in a session of its own (top_eco_scan_hold.tcl). The route step reads the masters from before
 # the repair.
-source $::env(FLOW_SCRIPTS)/eco_place.tcl
-set stream [open $::env(RESULTS_DIR)/6_eco_masters.txt w]
-dict for {name master} $before {
-  puts $stream [list $name $master]
-}
-close $stream
-orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+source $::env(FLOW_SCRIPTS)/eco_hand_over.tcl

@@ -86,6 +86,86 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_connect
+
+# LONG BRANCHES
+# The builder can hang a branch far from its loads. In release 1.0, the buffer above channel 0's northern
+# leaves stood in the spine, 258 um of wire from the farthest of its six leaf buffers, and those inputs read up
+# to 0.442 ns of slew at SS against the 0.32 ns limit once routed; every other tree net reached at most 153 um
+# and met it. A tree buffer whose loads lie more than the reach from it gets a repeater for the loads beyond
+# half the reach. The repeater stands at the corner of the L from the driver to those loads' median, on the
+# side that no lane covers, so that each wire keeps to about one reach.
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc split_long_branches {reach} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $microns}]
+  set repeaters 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    set longest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set longest [expr {max($longest, $distance)}]
+      if {$distance > $limit / 2} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {$longest <= $limit} {
+      continue
+    }
+    set xs [lsort -integer [lmap load $far {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $far {lindex $load 2}]]
+    set mx [lindex $xs [expr {[llength $xs] / 2}]]
+    set my [lindex $ys [expr {[llength $ys] / 2}]]
+    if {![inside_block $mx $dy]} {
+      lassign [list $mx $dy] x y
+    } elseif {![inside_block $dx $my]} {
+      lassign [list $dx $my] x y
+    } else {
+      lassign [list [expr {($dx + $mx) / 2}] [expr {($dy + $my) / 2}]] x y
+    }
+    set far_insts [dict create]
+    foreach load $far {
+      dict set far_insts [[lindex $load 0] getInst] 1
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      if {[dict exists $far_insts [sta::sta_to_db_inst [$pin instance]]]} {
+        lappend pins $pin
+      }
+    }
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] -buffer_name branch_repeater
+    utl::info FLW 965 [format "%s reached %.1f um: %d loads take a repeater at (%.1f, %.1f) um." [$net getName] \
+      [expr {double($longest) / $microns}] [llength $far] [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+    incr repeaters
+  }
+  detailed_placement
+  return $repeaters
+}
+estimate_parasitics -placement
+split_long_branches 150.0
+
 estimate_parasitics -placement
 split_slow_leaves 80.0 16 20.0
 
