@@ -367,3 +367,24 @@ now stand further apart; detailed route ended with 0 violations.
 The APB tree's seven HB4xp67 delay cells end at its root, so the last one drives the whole tree: sign-off read
 39.18 fF on its output against 23.04 fF and 485.65 ps of clock slew at 54 APB registers at TT. The tree step
 now ends that chain with a BUFx12f; the change has not yet been built.
+
+Long branches and the APB delay (after release 1.0)
+---------------------------------------------------
+
+Release 1.0's top met its clock slew at the registers but failed the slew limit at SS on six leaf buffers of
+channel 0's group (``clkbuf_leaf_15`` to ``_20_channel_0_root_clk/A``, 0.399 to 0.442 ns against 0.32 ns). The
+builder had hung them from a branch buffer in the spine at (120.6, 180.1) um, while they stand in channel 0 at
+x = 5.6 to 7.7 um and y = 251 to 326 um: 258.4 um of wire from the driver to the farthest. Every other tree net
+of that top reached at most 152.7 um and met the limit. The tree step (``top_post_cts.tcl``, *Long branches*)
+now gives each tree net that reaches over 150 um a BUFx24 for its loads beyond 75 um, at the corner of the L
+from the driver to those loads' median that no lane covers.
+
+On release 1.0's placed top (``3_place.odb``, tree step alone at 4 threads) three nets took a repeater:
+channel 0's two northern branches (258.4 and 167.5 um, both repeaters at the west end of the spine, x = 5.6
+and 6.7 um) and one branch of channel 2 (152.7 um). The tree target fell from 906.5 to 880.3 ps at SS, and
+the step ended with setup -6.3 ps (TNS -49.8 ps) against -20.5 ps (TNS -546.4 ps) for the release's own tree.
+
+The APB tree then came 31.6 ps after the core's registers (905.4 against 873.8 ps): its twelve HB4xp67 delay
+cells are placed until the two are within 30 ps, and the twelfth added over 60 ps. The last cell now takes the
+size, HB1xp67 to HB4xp67, that brings the two closest, and the same placed top then read 872.8 against
+873.8 ps.

@@ -49,3 +49,20 @@ With the load spread, the worst VDD drop is at the west end of the spine, where 
 chains and the lanes' pad buffers stand together (28.2 mW of clock power in the whole top), not at a lane.
 That figure misses the top's share by 0.005%. Spreading the delay chains, or a denser M5 and M6 grid at the
 west end of the spine, are the next steps; neither has been tried.
+
+The same command again on release 1.0
+-------------------------------------
+
+``signoff run signoff/syenite_fp.toml --only power,ir -j 4`` on release 1.0's signed-off top (the database of
+its whole run, signoff 1.6d, run of 2026-12-25) gave the same figures as the whole run: VDD 3.2544% at u_lane1
+(304.746, 80.667) um and VSS 2.9444% at u_lane4 (105.582, 250.683) um, against 1.6%, with the power check at
+533.94 mW. The command still takes each lane's power at the middle of its M6 straps, so both items stay
+``tool:`` rows and the spread-load run stands in.
+
+The current file of that run shows the injection unchanged (excerpt of ``ir/VDD.current.csv``, u_lane0's M6
+segments next to its centre at x = 105.582 um; 52 such segments carry over 1 mA each)::
+
+   M6,100.4000,13.1670,M6,105.5820,13.1670,1.898e-03
+   M6,100.4000,18.5670,M6,105.5820,18.5670,1.833e-03
+   M6,100.4000,23.9670,M6,105.5820,23.9670,1.777e-03
+   M6,100.4000,29.3670,M6,105.5820,29.3670,1.768e-03
