@@ -276,3 +276,45 @@ failing level ended it before the own checks. Those were run by hand with the re
 same build, and the recipe now keeps going and fails at its end. Its second line also named
 ``top-grid-before``, whose prerequisite ``top-eco`` would have built the top's ECO again in a new make; the grid
 runs now go with the whole runs.
+
+Slew on extracted wires (after release 1.0)
+-------------------------------------------
+
+The second pass was first tried as the ECO session itself run again on release 1.0's routed ECO result, with
+sign-off's extraction of it (``signoff run --only parasitics``, 8 threads). It found nothing to do for slew:
+``repair_design`` reported 0 slew faults, while the timer of the same session, with the same SPEF, listed the
+11 pins of the whole run (``report_check_types -max_slew``, 0.575 ns at ``wire8847/A``). ``repair_design``
+estimates each net that it visits, so it never sees an extracted slew. The session then stopped twice: first
+on ``EST-0104`` (inconsistent parasitics state) at ``repair_design``, because the fillers were removed after
+the parasitics were read and nothing was inserted in between (the ECO now removes them first, as the scan
+sessions already did), then with a segmentation fault in ``repair_timing`` (``odb::dbInst::swapMaster`` into
+``grt::GlobalRouter::addDirtyNet``). The ECO session is therefore not run twice.
+
+``top_eco_slew.tcl`` takes the extracted slew instead. The same extraction, timed with the SDC's new 320 ps
+limit on every pin, read up to 2.4 ns at 22 lane inputs, which the lanes' views leave without a limit: lane
+``scan_in`` pins and ``mbist_mode`` driven from the west edge across two or three lanes. Each net with an input
+over 288 ps (90% of the limit) gets ceil(sqrt(s / 230 ps)) - 1 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on release 1.0's ECO result (8 threads)
+     - Nets, buffers
+     - ECO route
+     - Sign-off, slew at SS (new SDC)
+     - Slack
+   * - buffers on the straight line from driver to loads (commit 1354585)
+     - 29 nets (this version skipped nets whose names hold escaped brackets), 46 buffers
+     - 0 violations
+     - 27 pins over: 21 signal pins (``u_lane3/scan_in[2]`` 0.861 ns, ``scan_out[12]`` 0.686 ns), 6 leaf
+       buffers of channel 0's tree (0.438 ns)
+     - met in every mode
+   * - then buffers at even steps along the routed wire, output ports as loads (commit b4fc4fd)
+     - 33 nets, 33 buffers, all placed along their wires (300 to 342 um)
+     - 0 violations
+     - 6 pins over, all leaf buffers of channel 0's tree (0.438 ns), which the tree step's repeaters address
+     - met in every mode (60 of 60 items)
+
+On the straight line the legalizer moved a buffer that fell on a lane to the nearest free row, often beside
+the driver or the load, so the routed segments stayed 300 um long. Along the routed wire each buffer stands on
+the path that the router found round the lanes.
