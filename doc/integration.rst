@@ -195,8 +195,8 @@ Clocks and resets
 
 ``clk`` (1.12 GHz) and ``pclk`` (100 MHz) are asynchronous, and ``scan_clk`` (100 MHz) replaces both when
 ``test_mode`` is 1. Each clock is defined on its port. The block's own tree balances ``clk`` to within 100 ps
-across both levels. Its insertion delay from the ``clk`` pin is 899 ps at SS and 604 ps at FF (mean register arrival in the
-top's whole run of release 1.0), set by the path to the farthest lanes (the specification, Clock
+across both levels. Its insertion delay from the ``clk`` pin is 848 ps at SS and 571 ps at FF (mean register arrival in the
+top's whole run of build 1.1; 899 ps and 604 ps in release 1.0), set by the path to the farthest lanes (the specification, Clock
 distribution), and is reported in the timing views.
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, synchronized inside. ``rst_n`` must stay low for at least

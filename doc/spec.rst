@@ -645,7 +645,8 @@ after it (``make lane-grid-before``, ``make top-grid-before`` and ``make own-ir-
 M5 pairs stop 2 um short of each macro, so each channel between two banks gets added M5 pairs until no point
 of its rows lies more than 2.0 um from one (the grid leaves 2.5 um between its pairs elsewhere).
 
-Worst static drop at the workload's power, before and after the hot-spot fix (runs named in the README):
+Worst static drop at the workload's power, before and after the hot-spot fix, in build 1.1 (runs named in the
+README):
 
 .. list-table::
    :header-rows: 1
@@ -654,17 +655,17 @@ Worst static drop at the workload's power, before and after the hot-spot fix (ru
      - VDD before, after
      - VSS before, after
    * - lane, sign-off
-     - 0.712%, 0.672%
-     - 0.697%, 0.434%
+     - 0.569%, 0.357%
+     - 0.689%, 0.476%
    * - top, lanes' power spread over their straps
-     - 1.461%, 1.456%
-     - 1.402%, 1.396%
+     - 1.310%, 1.309%
+     - 0.911%, 0.908%
    * - top, sign-off's point load at each lane strap's middle
-     - 3.262%, 3.254%
-     - 2.945%, 2.944%
+     - 3.255%, 3.248%
+     - 2.940%, 2.939%
    * - both levels at 1.25 times (lane plus top spread)
-     - 2.716%, 2.660%
-     - 2.624%, 2.288%
+     - 2.349%, 2.082%
+     - 2.000%, 1.730%
 
 The power virus is the workload run of the testbench. Every lane runs at full rate on random voxels, with
 rays whose weights swing between extremes every plane, and the rays of all eight lanes start in step. With

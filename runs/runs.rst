@@ -393,6 +393,72 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - the incremental route stopped in its third round on ``vector<bool>::_M_fill_insert`` (``FLW-0998``) and began the whole design again; stopped to free the machine for the release run's checks
      - 808.656 x 334.8 um
+   * - release 1.0's placed top, tree step alone with the long-branch repeaters and the APB cell sizing (4 threads)
+     - clock tree
+     - -6.3
+     - -49.8
+     - not judged
+     - not routed
+     - not routed
+     - 808.656 x 334.8 um
+   * - release 1.0's routed ECO result, slew pass on the straight line (8 threads), route and sign-off checks
+       (``--only parasitics,slack,electrical,clocks``, SDC with the 320 ps limit on every pin)
+     - partial sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0 router violations; 27 pins over the slew limit (21 signal pins, 6 leaf buffers)
+     - 808.656 x 334.8 um
+   * - same, then the slew pass along the routed wires (8 threads)
+     - partial sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0 router violations; 6 pins over the slew limit, all leaf buffers of the old tree
+     - 808.656 x 334.8 um
+   * - release 1.0's top, ``signoff run --only power,ir`` again
+     - partial sign-off
+     - not run
+     - not run
+     - not run
+     - 0
+     - IR 3.2544% VDD, 2.9444% VSS, unchanged
+     - 808.656 x 334.8 um
+   * - build 1.1 (``make signoff`` on a clean clone of d3b8451, lane flow stages to route from an earlier build of
+       the same files), fp_lane whole run (4 threads)
+     - whole run, SIGNOFF PASS (28 passed)
+     - +1.03
+     - 0
+     - +4.34
+     - 0
+     - 0; DRC and LVS pass; IR 0.357% VDD, 0.476% VSS; skew 52.6 ps at SS
+     - 187.164 x 140.4 um, 51.99% used
+   * - build 1.1 top, global route (8 threads)
+     - global route
+     - -58.9
+     - -3,973
+     - met
+     - 0
+     - not routed
+     - 808.656 x 334.8 um
+   * - build 1.1 top, routed, at the ECO's input (sign-off's extraction)
+     - detailed route
+     - -53.1
+     - -2,917
+     - not judged
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - build 1.1 top, ECO stage (232 cells), slew pass (24 nets), whole run (``make top-signoff``, 8 threads)
+     - whole run, SIGNOFF FAIL
+     - -73.1
+     - -2,116
+     - -2.2 (test modes at FF)
+     - 0
+     - 0 router violations, DRC (258 rules) and LVS pass; slew met on every pin; clock slew 66.3 ps at TT on one register; IR 3.248% VDD, 2.939% VSS
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -3,32 +3,32 @@ fp_lane,bench_ray_latency_cycles,77
 fp_lane,bench_result_interval_cycles,32
 fp_lane,bench_virus_end_ns,19368.7
 fp_lane,bench_virus_start_ns,19354.4
-fp_lane,cell_area_um2,6394.55
+fp_lane,cell_area_um2,6372.82
 fp_lane,core_area_um2,26025.7
 fp_lane,die_area_um2,26277.8
 fp_lane,excepted_endpoints,0
 fp_lane,exceptions,1
-fp_lane,hold_slack_ns,0.004575
+fp_lane,hold_slack_ns,0.004343
 fp_lane,period_ns,0.893
-fp_lane,power_mw,64.673
-fp_lane,setup_slack_ns,0.001387
+fp_lane,power_mw,64.5506
+fp_lane,setup_slack_ns,0.001026
 fp_lane,synth_cells,46078
 fp_lane,timed_endpoints,30362
-fp_lane,wire_length_um,211494
+fp_lane,wire_length_um,212782
 syenite_fp,bench_ray_latency_cycles,77
 syenite_fp,bench_result_interval_cycles,32
 syenite_fp,bench_virus_end_ns,19368.7
 syenite_fp,bench_virus_start_ns,19354.4
-syenite_fp,cell_area_um2,5215.57
+syenite_fp,cell_area_um2,5231.61
 syenite_fp,core_area_um2,269938
 syenite_fp,die_area_um2,270738
 syenite_fp,excepted_endpoints,486
 syenite_fp,exceptions,9
-syenite_fp,hold_slack_ns,0.002836
+syenite_fp,hold_slack_ns,-0.002181
 syenite_fp,max_delays_ns,0.893
 syenite_fp,period_ns,0.893
-syenite_fp,power_mw,532.892
-syenite_fp,setup_slack_ns,-0.010541
+syenite_fp,power_mw,532.274
+syenite_fp,setup_slack_ns,-0.073092
 syenite_fp,synth_cells,24039
-syenite_fp,timed_endpoints,69018
-syenite_fp,wire_length_um,648688
+syenite_fp,timed_endpoints,68970
+syenite_fp,wire_length_um,650655

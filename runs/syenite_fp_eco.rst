@@ -318,3 +318,38 @@ over 288 ps (90% of the limit) gets ceil(sqrt(s / 230 ps)) - 1 buffers.
 On the straight line the legalizer moved a buffer that fell on a lane to the nearest free row, often beside
 the driver or the load, so the routed segments stayed 300 um long. Along the routed wire each buffer stands on
 the path that the router found round the lanes.
+
+Build 1.1: the top on the lane with the new tree
+------------------------------------------------
+
+``make signoff`` on a clean clone of commit d3b8451 (lane flow stages to route taken from an earlier build of
+the same lane files, whose ECO result the run rebuilt bit for bit; the ECO's slew script brought to commit
+b4fc4fd before the top's ECO reached it). Tree step: target 850.1 ps at SS (lane view latency 252.4 ps), three
+long branches took repeaters, the APB tree at 840.6 ps against the core's 846.3 ps, setup met after the tree
+(wns 0.0). Global route: setup repair ended at +0.5 ps, and the step reported -58.9 ps (TNS -3,973 ps) after its
+hold repair and last route update, against -35.4 ps on release 1.0. Detailed route: 0 violations in 36 min.
+
+At the ECO's input, sign-off's extraction read -53.1 ps of setup (release 1.0: -3.5 ps), 172 paths below 0 in
+the first 200, 112 of them into clock-gate enables::
+
+   u_reset_tree/column_reset[1]$_DFF_P_/CLK            896.2 ps (late, channel 2's group)
+   column[1].queue[0].u_queue/entry[2].u_gate/_0_/Y    OR2x6, 17 loads, 37.9 fF
+   .../entry[2].u_gate/u_icg_231/ENA                   0.2795 ns slew, 93.2 ps of wire, arrival 1586.6 ps
+   .../entry[2].u_gate/u_icg_231/CLK                   1600.6 ps (early), setup 63.5 ps
+   slack                                               -53.1 ps
+
+The ECO's functional session changed 232 cells, among them 22 slew buffers, 66 resized cells and 180 hold
+cells in two rounds; the ``scan_capture`` session placed 144 delay cells in eight rounds and ``scan_shift``
+none. The ECO's view then read -45.4 ps of setup at SS and met hold by at least 5.0 ps in every mode. Its route ended with 0
+violations. The slew pass then found 24 nets over 288 ps (the worst 519.6 ps at a ``scan_out`` port, which
+the SDC's new limit now covers) and put one buffer on each along its wire; that route also ended with 0
+violations.
+
+The whole run passed electrical (slew and capacitance on every pin), port skew (25.3 ps at SS), DRC (258
+rules), LVS and routing, and missed setup (-73.1 ps, 125 endpoints), hold at FF (-2.2 ps in the test modes,
+-0.5 ps in ``func`` and ``mbist``) and clock slew at TT on one register (66.3 ps, ``u_accept_pipe/stage[0][1]``,
+93 um from the balance buffers at the tree step's repeater, which stood by the farther of its two loads). The
+own checks on the same databases passed skew (lane 52.6 ps, across levels 85.0 ps at SS and 85.5 ps at FF),
+clock-buffer density (lane 2.70, top 2.81), utilization (51.99%), SLVT share, scan flush and domains, the
+boundary table and IR (spread 1.309% and 0.908%, sum at 1.25 times 2.082% and 1.730%), and missed flat timing
+(setup -72.6 ps; hold -6.5, -2.1 and -9.7 ps at ``ray_data`` ports).
