@@ -388,3 +388,10 @@ The APB tree then came 31.6 ps after the core's registers (905.4 against 873.8 p
 cells are placed until the two are within 30 ps, and the twelfth added over 60 ps. The last cell now takes the
 size, HB1xp67 to HB4xp67, that brings the two closest, and the same placed top then read 872.8 against
 873.8 ps.
+
+In build 1.1 the repeater of a west-ports leaf net (183.0 um, two far registers) stood at x = 247.2 um, the
+median of two loads being the farther one, and the balance buffers then placed at that repeater drove the other
+register at x = 154.3 um over 93 um: 66.3 ps of clock slew at TT against 60 ps, the only clock pin over. The
+repeater now stands at the middle of its far loads. The tree step alone on build 1.1's placed top (8 threads)
+put it at x = 200.7 um, with the same target (850.1 ps) and setup met after the tree (wns 0.0); it has not
+been routed.

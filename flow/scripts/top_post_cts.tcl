@@ -92,8 +92,10 @@ global_connect
 # leaves stood in the spine, 258 um of wire from the farthest of its six leaf buffers, and those inputs read up
 # to 0.442 ns of slew at SS against the 0.32 ns limit once routed; every other tree net reached at most 153 um
 # and met it. A tree buffer whose loads lie more than the reach from it gets a repeater for the loads beyond
-# half the reach. The repeater stands at the corner of the L from the driver to those loads' median, on the
-# side that no lane covers, so that each wire keeps to about one reach.
+# half the reach. The repeater stands at the corner of the L from the driver to the middle of those loads, on
+# the side that no lane covers, so that each wire keeps to about one reach. Placed at their median instead, a
+# repeater for two registers stood by the farther one in build 1.1, and the other read 66.3 ps of clock slew
+# at TT, 93 um from it.
 proc inside_block {x y} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -133,10 +135,10 @@ proc split_long_branches {reach} {
     if {$longest <= $limit} {
       continue
     }
-    set xs [lsort -integer [lmap load $far {lindex $load 1}]]
-    set ys [lsort -integer [lmap load $far {lindex $load 2}]]
-    set mx [lindex $xs [expr {[llength $xs] / 2}]]
-    set my [lindex $ys [expr {[llength $ys] / 2}]]
+    set xs [lmap load $far {lindex $load 1}]
+    set ys [lmap load $far {lindex $load 2}]
+    set mx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set my [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     if {![inside_block $mx $dy]} {
       lassign [list $mx $dy] x y
     } elseif {![inside_block $dx $my]} {
