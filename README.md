@@ -182,8 +182,9 @@ own-check miss in the same file under its check's name.
   its slew pass, whose buffers and route came after it.
 - Top clock slew at TT: 66.3 ps at `u_accept_pipe/stage[0][1]` against 60 ps. The tree step's new repeater for
   a west-ports leaf net that reached 183 um stands at the median of its two far loads, which for two loads is
-  the farther one, so the other register hangs 93 um from the balance buffers placed there. The repeater should
-  stand at the middle of its loads.
+  the farther one, so the other register hangs 93 um from the balance buffers placed there. The tree step now
+  puts the repeater at the middle of its loads (x = 200.7 um against 247.2 um on the same placed top); that has
+  not been routed.
 - Flat timing: setup -72.6 ps at SS (the paths above); hold at FF -6.5 ps in `func` and `mbist`, -2.1 ps in
   `scan_shift` and -9.7 ps in `scan_capture`, from `ray_data` ports into column 0's spine registers (the port
   budgets count from the mean register arrival, which flat timing takes over the lanes' registers too).
