@@ -22,8 +22,11 @@ clean clone of commit d3b8451 (6 threads for the lane's flow, 8 for the top's, 4
 Its lane flow stages from synthesis to route were taken from an earlier build of the same lane files at the
 same thread count (the lane's ECO result it then rebuilt was bit for bit that build's), and the clone was
 brought to commit b4fc4fd, which changes only the ECO's slew script, before the top's ECO reached that
-script. The own checks were run on the same databases into `build/own_early` while the top's whole run went
-on (`make -k -j4 own-checks OWN=build/own_early`, `make own-ir-spread-before OWN=build/own_early`).
+script. `make signoff` ran to its end in 5 h 3 min and failed only on the top's whole run and the flat timing
+check; its views, activity, size table and every failing case passed. The own checks were also run on the same
+databases into `build/own_early` while the top's whole run went on (`make -k -j4 own-checks
+OWN=build/own_early`, `make own-ir-spread-before OWN=build/own_early`), with the same figures as the recipe's
+own run in `build/own`.
 
 The lane's whole run gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
 applicable), with skew 52.6 ps at SS. The top now meets slew and capacitance on every pin, lane inputs and
@@ -44,7 +47,7 @@ review or a failing test.
 The figures come from build 1.1: the lane's whole run (`make lane-signoff`, that is `signoff run
 signoff/fp_lane.toml -j 4`, build/signoff/fp_lane/report.json), the top's whole run (`make top-signoff`,
 `signoff run signoff/syenite_fp.toml -j 8`, build/signoff/syenite_fp/report.json) and the own checks on the
-same databases (`make own-checks`, into `build/own_early` as above).
+same databases (`make own-checks`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
