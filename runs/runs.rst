@@ -459,6 +459,22 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - 0 router violations, DRC (258 rules) and LVS pass; slew met on every pin; clock slew 66.3 ps at TT on one register; IR 3.248% VDD, 2.939% VSS
      - 808.656 x 334.8 um
+   * - build 1.1's placed top, tree step with the repeater at the middle of its loads (8 threads)
+     - clock tree
+     - 0.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 808.656 x 334.8 um
+   * - same, with a copy of each clock-gate enable's driver beside each gate copy (trial, not kept)
+     - global route
+     - -64.8
+     - -7,984
+     - met
+     - 0
+     - not routed
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

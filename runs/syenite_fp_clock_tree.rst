@@ -395,3 +395,30 @@ register at x = 154.3 um over 93 um: 66.3 ps of clock slew at TT against 60 ps, 
 repeater now stands at the middle of its far loads. The tree step alone on build 1.1's placed top (8 threads)
 put it at x = 200.7 um, with the same target (850.1 ps) and setup met after the tree (wns 0.0); it has not
 been routed.
+
+Copies of the gate enables (tried, not kept)
+--------------------------------------------
+
+Build 1.1's setup misses run into clock-gate enables, each shared by every copy of its gate. A trial of the
+tree step gave each copy its own copy of the enable's driver, placed beside it on the same inputs (726 driver
+copies for 726 gate copies), and was judged at global route on build 1.1's placed top (8 threads), against
+that build's own step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route step
+     - Before repair
+     - After setup repair
+     - End of step
+   * - build 1.1
+     - -82.9 ps
+     - +0.5 ps
+     - -58.9 ps (TNS -3,973 ps)
+   * - with the enable driver copies
+     - -143.6 ps
+     - -26.8 ps
+     - -64.8 ps (TNS -7,984 ps)
+
+The worst endpoints stayed clock-gate enables (``column[2].u_merge/skid.u_skid_gate/u_icg_527/ENA``): the
+long wire moved ahead of the driver copies, whose inputs then carried 726 more loads. The change was not kept.

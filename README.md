@@ -178,7 +178,9 @@ own-check miss in the same file under its check's name.
   input this top read -53.1 ps where release 1.0's read -3.5 ps with the same netlist: its global-route step
   ended setup repair at +0.5 ps and reported -58.9 ps after its hold repair and last route update. The ECO's
   view read -45.4 ps after its resizing, and the whole run -73.1 ps after the ECO's route, slew pass and second
-  route. Buffering or copying each gate's enable towards its copies is the next fix; none has been tried.
+  route. A copy of each enable's driver beside each gate copy, judged at global route, made it worse (-64.8 ps
+  against -58.9 ps, record *Copies of the gate enables*), so buffering each enable net as a tree towards its
+  copies is the next fix.
 - Top hold at FF: -2.2 ps in `scan_shift` and `scan_capture` (3 endpoints, `u_apb/request_data[3]` into
   `u_core_regs/lane_enable[3]`, the APB tree 5.7 ps before the core's at the tree step) and -0.5 ps in `func`
   and `mbist` (1 endpoint, column 2's ray skid). The ECO's view met hold by at least 5.0 ps in every mode before
