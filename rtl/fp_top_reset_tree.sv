@@ -8,17 +8,18 @@ module fp_top_reset_tree
   output logic [LANES-1:0] lane_rst_n
 );
 
+  // Each column's register is a process of its own marked keep. Synthesis otherwise merges the two
+  // middle registers, which share their input, and then the two outer ones: build 1.1's netlist held
+  // two registers where this module has four, and the one left for columns 1 and 2 sat 120 um south of
+  // the spine, 0.74 ns from its clock pin to column 1's clock-gate enables (top setup -73.1 ps).
+
   // MIDDLE COLUMNS
-  always_ff @(posedge clk) begin
-    column_reset[1] <= reset;
-    column_reset[2] <= reset;
-  end
+  (* keep *) always_ff @(posedge clk) column_reset[1] <= reset;
+  (* keep *) always_ff @(posedge clk) column_reset[2] <= reset;
 
   // OUTER COLUMNS
-  always_ff @(posedge clk) begin
-    column_reset[0] <= column_reset[1];
-    column_reset[3] <= column_reset[2];
-  end
+  (* keep *) always_ff @(posedge clk) column_reset[0] <= column_reset[1];
+  (* keep *) always_ff @(posedge clk) column_reset[3] <= column_reset[2];
 
   // Lane i sits at column i mod 4 and registers its reset once more at its pin.
   assign lane_rst_n = ~{column_reset, column_reset};
