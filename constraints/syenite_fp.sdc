@@ -4,6 +4,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set test_mode [expr {$mode in {scan_shift scan_capture}}]
 
+# ECO HOLD AT INPUT PORTS
+# Only the top's ECO sessions set ECO_PORT_HOLD_PS (top_eco.tcl, top_eco_scan_hold.tcl), and everything else
+# reads the inputs' hold budgets as written. Flat timing counts the ports' budgets from the register nearest
+# the mean arrival over both levels' registers, which in build 1.1 came 10.0 ps before the top's own at FF in
+# scan_capture (flat hold -9.7 ps at ray_data ports that sign-off passed at +0.3 ps), so the ECO repairs input
+# hold as if each input came that much earlier.
+set input_hold 0
+if {[info exists ::env(ECO_PORT_HOLD_PS)]} {
+  set input_hold [expr {-1.0 * $::env(ECO_PORT_HOLD_PS)}]
+}
+
 # CLOCKS
 # In the test modes both clock roots select scan_clk, so it is the only clock.
 if {$test_mode} {
@@ -62,7 +73,7 @@ if {$test_mode} {
   set inputs [get_ports {rst_n presetn ray_valid ray_data[*] tile_valid tile_addr[*] tile_data[*] scan_in[*]
     apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
   set_input_delay {*}$outside -max 4000 $inputs
-  set_input_delay {*}$outside -min 0 $inputs
+  set_input_delay {*}$outside -min $input_hold $inputs
   set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
   return
@@ -72,13 +83,13 @@ if {$test_mode} {
 # The setup engine abuts the west edge and leaves 360 ps, which ray_ready also gets outside.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 360 [get_ports {ray_valid ray_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ray_valid ray_data[*]}]
+set_input_delay {*}$outside -min $input_hold [get_ports {ray_valid ray_data[*]}]
 set_output_delay {*}$outside -max 360 [get_ports ray_ready]
 set_output_delay {*}$outside -min 0 [get_ports ray_ready]
 
 # TILE PORT
 set_input_delay {*}$outside -max 400 [get_ports {tile_valid tile_addr[*] tile_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {tile_valid tile_addr[*] tile_data[*]}]
+set_input_delay {*}$outside -min $input_hold [get_ports {tile_valid tile_addr[*] tile_data[*]}]
 set_output_delay {*}$outside -max 400 [get_ports tile_ready]
 set_output_delay {*}$outside -min 0 [get_ports tile_ready]
 
@@ -98,7 +109,7 @@ for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$outside -max 450 [get_ports $core_scan_in]
-set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$outside -min $input_hold [get_ports $core_scan_in]
 set_output_delay {*}$outside -max 450 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
@@ -111,13 +122,13 @@ set_false_path -setup -to [get_ports scan_out*]
 # APB PORT
 set outside [at_mean_arrival pclk]
 set_input_delay {*}$outside -max 4500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$outside -min $input_hold [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$outside -max 4500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # SCAN PORTS OF THE PCLK CHAIN
 set_input_delay {*}$outside -max 450 [get_ports "scan_in\[$apb_chain\]"]
-set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$outside -min $input_hold [get_ports "scan_in\[$apb_chain\]"]
 set_output_delay {*}$outside -max 450 [get_ports "scan_out\[$apb_chain\]"]
 set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$apb_chain\]"]
 

@@ -14,6 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 
 # TIMING VIEW
+# The ECO repairs hold at the top's inputs as if each came 10 ps earlier than its budget, for the reason given
+# in the SDC (ECO HOLD AT INPUT PORTS).
+set ::env(ECO_PORT_HOLD_PS) 10
 source $::env(FLOW_SCRIPTS)/eco_func_view.tcl
 
 # LANE BOUNDARY
@@ -63,10 +66,12 @@ if {[llength $apb_driver] == 1} {
 }
 
 # REPAIR
+# Hold is repaired to 10 ps: the slew pass and the second route that follow moved build 1.1's hold by up to
+# 7.2 ps (+5.0 ps in the ECO's view, -2.2 ps at sign-off, u_apb/request_data[3] into u_core_regs at FF).
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning
 repair_hold_branches {{HB4xp67_ASAP7_75t_L 90} {HB3xp67_ASAP7_75t_L 75} {HB2xp67_ASAP7_75t_L 60}
-  {HB1xp67_ASAP7_75t_L 45} {BUFx2_ASAP7_75t_L 35}} 5 6 {}
+  {HB1xp67_ASAP7_75t_L 45} {BUFx2_ASAP7_75t_L 35}} 10 6 {}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -3,6 +3,8 @@
 # the whole derate of both trees between them (hold -236.8 ps at SS from rst_n into u_core_flag_sync on the
 # third top). Each delay cell is guarded by the functional setup slack that the session before this one
 # wrote.
+# Inputs are held 10 ps earlier than their budgets, as in top_eco.tcl.
+set ::env(ECO_PORT_HOLD_PS) 10
 source $::env(FLOW_SCRIPTS)/top_eco_view.tcl
 
 # LANE BOUNDARY
@@ -57,7 +59,8 @@ set cells {{HB4xp67_ASAP7_75t_L 90} {HB3xp67_ASAP7_75t_L 75} {HB2xp67_ASAP7_75t_
   {HB1xp67_ASAP7_75t_L 45} {BUFx2_ASAP7_75t_L 35}}
 set setup_margin 15
 set smallest_guard [expr {[lindex $cells end 1] + $setup_margin}]
-set hold_margin 5
+# Hold margin as in top_eco.tcl
+set hold_margin 10
 set guarded [dict create]
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
   HB4xp67_ASAP7_75t_L}]
