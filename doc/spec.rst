@@ -697,3 +697,17 @@ The RTL is frozen at the state of commit 112ac47, which the first full layout pa
 from. The runs of that pass called for changes to the flow, the constraints and the sign-off configuration,
 and for none to the RTL. From here on an RTL change needs a reason from a report, a review or a failing test,
 and the change names it.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c4698fc
+     - ``fp_top_reset_tree``: each column's register in a process of its own, marked ``keep``
+     - Build 1.1's top netlist held two of the module's four registers, because synthesis merged the registers
+       that share an input. The one left for columns 1 and 2 stood 120 um south of the spine, and the top's
+       whole run missed setup by 73.1 ps on its paths into column 1's clock-gate enables.

@@ -475,6 +475,14 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - not routed
      - 808.656 x 334.8 um
+   * - top with the reset tree's four registers kept (c4698fc), on build 1.1's lane, global route (8 threads)
+     - global route
+     - 0.0 (-38.4 before repair)
+     - 0 (-1,353 before repair)
+     - met (+10.05)
+     - 0
+     - not routed
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -422,3 +422,36 @@ that build's own step:
 
 The worst endpoints stayed clock-gate enables (``column[2].u_merge/skid.u_skid_gate/u_icg_527/ENA``): the
 long wire moved ahead of the driver copies, whose inputs then carried 726 more loads. The change was not kept.
+
+Reset tree registers kept apart
+-------------------------------
+
+The reset tree's RTL has one register a column, the middle two loading ``reset`` and each outer one loading
+its neighbour's. Synthesis merged each pair that shares an input, so build 1.1's netlist held two: the one
+for columns 1 and 2 stood at (405.4, 45.1) um, 120 um south of the spine among ``u_core_regs``'s lane
+enables, which its ``lane_rst_n`` outputs also reach. From its clock pin (919.3 ps at SS, channel 2's group)
+to column 1's clock-gate enables (clocked at 744.8 ps) took 735.7 ps of buffers and wire, and it gave every
+one of the whole run's setup misses but seven (the seven are ``column[1].u_merge``'s grant paths). Each
+register is now a process of its own marked ``keep`` (commit c4698fc, *RTL freeze* in the specification), and
+the netlist holds all 7,323 of the RTL's register bits. On build 1.1's lane, the placed top holds the four
+registers in the spine at x = 108.9, 209.5, 410.3 and 608.0 um, and its global route step (8 threads) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route step
+     - Before repair
+     - After setup repair
+     - End of step
+   * - build 1.1
+     - -82.9 ps (216 endpoints)
+     - +0.5 ps
+     - -58.9 ps (TNS -3,973 ps)
+   * - four reset registers
+     - -38.4 ps (92 endpoints)
+     - +1.0 ps
+     - 0.0 ps (TNS 0), hold +10.05 ps
+
+The tree step of the same run set the target at 868.6 ps at SS (850.1 ps in build 1.1), put the APB
+registers at 859.3 ps against the core's 862.0 ps, and left the clock cells at 2.6 times their mean.
+
