@@ -483,6 +483,15 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - not routed
      - 808.656 x 334.8 um
+   * - build 1.2's placed top, register groups by module, to the ECO's input (tree step and global route 8
+       threads, detailed route 6)
+     - detailed route
+     - +6.3 (sign-off's extraction)
+     - 0
+     - not judged
+     - 0
+     - not judged
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -455,3 +455,44 @@ registers in the spine at x = 108.9, 209.5, 410.3 and 608.0 um, and its global r
 The tree step of the same run set the target at 868.6 ps at SS (850.1 ps in build 1.1), put the APB
 registers at 859.3 ps against the core's 862.0 ps, and left the clock cells at 2.6 times their mean.
 
+Register groups by module
+-------------------------
+
+Build 1.2's top, with the four reset registers, reached the ECO's input at -46.6 ps of setup (TNS -422.9 ps,
+sign-off's extraction, func at SS), and 102 ps of that worst path is the 5% derate: without derates the same
+path from ``column[1].u_merge/grant[2]`` into ``column[1].u_merge/out_data[54]`` holds +56.8 ps. The tree
+step had put the module's grant registers in channel 2's register group and its output registers in channel
+3's, because each register went to its nearest channel, so the two clock paths part at the trunk's riser and
+the derates act on about 700 ps of each. The placed top splits six modules of at most 170 um so: the merges of
+columns 0 and 1 (column 0's with 81 registers by channel 1 and 208 by channel 2), the spines of columns 1 to 3
+and column 3's status pipe.
+
+The tree step (``top_pre_cts.tcl``) now puts each module's registers and clock-gate copies in the group of
+the channel nearest their mean, unless they spread over more than 170 um (the pipelines that cross columns,
+and the reset tree), which keep the split by location. On build 1.2's placed top (the same ``3_place.odb``;
+tree step and global route at 8 threads, detailed route and finish at 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Build 1.2 (groups by location)
+     - Groups by module
+   * - Tree target at SS
+     - 868.6 ps
+     - 853.1 ps
+   * - Global route step, before repair
+     - -38.4 ps (92 endpoints)
+     - -55.8 ps (60 endpoints)
+   * - Global route step, end
+     - 0.0 ps, hold +10.05 ps
+     - 0.0 ps, hold +10.03 ps
+   * - Routed top, placement-estimated timing of the global route's database
+     - -37.8 ps (TNS -404.0 ps)
+     - -16.6 ps (TNS -134.7 ps)
+   * - Routed top at the ECO's input (sign-off's extraction, ``func``, SS)
+     - -46.6 ps (TNS -422.9 ps)
+     - +6.3 ps (TNS 0)
+
+The ECO and the whole run of a top built so have not been run yet.
+

@@ -390,9 +390,44 @@ foreach inst $port_registers {
   set side [expr {[um $x] < $middle ? "west_ports" : "east_ports"}]
   dict set port_sinks $sink $side
 }
+
+# A module's registers go to one group, the channel nearest their mean, so that the paths inside it share
+# the clock down to the group's root. Split by location, the paths across a group border saw the whole 5%
+# derate on both clock paths from the trunk's riser down (build 1.2's routed top at the ECO's input: setup
+# -46.6 ps from column[1].u_merge's grants, in the group of channel 2, into its output registers, in that of
+# channel 3, +56.8 ps without the derates). A module spread wider than 170 um, a pipeline that crosses
+# columns or the reset tree, keeps the split by location.
+proc sink_module {iterm} {
+  return [lindex [split [[$iterm getInst] getName] /] 0]
+}
+set module_xs [dict create]
+foreach iterm $core_sinks {
+  if {![dict exists $port_sinks $iterm]} {
+    dict lappend module_xs [sink_module $iterm] [um [lindex [[$iterm getInst] getLocation] 0]]
+  }
+}
+set module_channel [dict create]
+dict for {module xs} $module_xs {
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  if {$spread > 170.0} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set nearest 0
+  for {set channel 1} {$channel < [llength $::channel_xs]} {incr channel} {
+    if {abs($mean - [lindex $::channel_xs $channel]) < abs($mean - [lindex $::channel_xs $nearest])} {
+      set nearest $channel
+    }
+  }
+  dict set module_channel $module $nearest
+}
 foreach iterm $core_sinks {
   if {[dict exists $port_sinks $iterm]} {
     dict lappend groups [dict get $port_sinks $iterm] $iterm
+    continue
+  }
+  if {[dict exists $module_channel [sink_module $iterm]]} {
+    dict lappend groups channel_[dict get $module_channel [sink_module $iterm]] $iterm
     continue
   }
   lassign [[$iterm getInst] getLocation] x y
