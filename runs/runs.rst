@@ -492,6 +492,40 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - not judged
      - 808.656 x 334.8 um
+   * - build 1.2 (``make signoff`` on a clean clone of c4698fc, lane flow stages to route from build 1.1),
+       fp_lane whole run (4 threads)
+     - whole run, SIGNOFF PASS (28 passed)
+     - +1.03
+     - 0
+     - +4.34
+     - 0
+     - 0; DRC and LVS pass; IR 0.357% VDD, 0.476% VSS; skew 52.6 ps at SS
+     - 187.164 x 140.4 um, 51.99% used
+   * - build 1.2 top, routed, at the ECO's input (sign-off's extraction)
+     - detailed route
+     - -46.6
+     - -423
+     - -45.0 at FF, inputs 10 ps early
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - build 1.2 top, ECO stage (359 cells, 238 ``scan_capture`` delay cells), slew pass (20 nets), whole run
+       (``make top-signoff``, 8 threads)
+     - whole run, SIGNOFF FAIL (record)
+     - -42.0
+     - -171
+     - +2.8 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass; clock slew 46.4 ps at TT; IR 3.248% VDD, 2.939% VSS
+     - 808.656 x 334.8 um
+   * - build 1.2 top, whole run repeated with the record and pending rows renewed (6 threads)
+     - whole run, running
+     - -42.0
+     - -171
+     - +2.8 (FF)
+     - 0
+     - as above
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -353,3 +353,39 @@ own checks on the same databases passed skew (lane 52.6 ps, across levels 85.0 p
 clock-buffer density (lane 2.70, top 2.81), utilization (51.99%), SLVT share, scan flush and domains, the
 boundary table and IR (spread 1.309% and 0.908%, sum at 1.25 times 2.082% and 1.730%), and missed flat timing
 (setup -72.6 ps; hold -6.5, -2.1 and -9.7 ps at ``ray_data`` ports).
+
+Build 1.2: the reset tree's registers kept apart
+------------------------------------------------
+
+``make signoff`` on a clean clone of commit c4698fc, brought to commit 2ca12eb (the ECO's hold margins and the
+SDC's ECO input hold, which only the ECO reads) before the top's flow began and to d63f26c (pending rows)
+before the top's whole run; the lane's flow stages to route from build 1.1's lane of the same files, whose ECO
+result the run rebuilt bit for bit. Tree step: target 868.6 ps at SS (lane view latency 252.4 ps), the APB
+tree at 859.3 ps against the core's 862.0 ps, clock cells at 2.6 times their mean. Global route: setup repair
+from -38.4 ps to +1.0 ps, and 0.0 ps (TNS 0) at the end of the step, hold +10.05 ps (build 1.1: -58.9 ps).
+
+At the ECO's input, sign-off's extraction read -46.6 ps of setup (TNS -422.9 ps): the reset-tree paths were
+gone, and the worst paths ran from ``column[1].u_merge/grant[2]`` (channel 2's register group, clocked at
+893.5 ps late) into ``column[1].u_merge/out_data[54]`` (channel 3's group, behind the module's main gate copy,
+759.7 ps early), +56.8 ps without the derates (record *Register groups by module*). Hold before the ECO read
+-45.0 ps at FF in ``func``, with the inputs 10 ps early.
+
+The ECO's functional session changed 359 cells (26 slew buffers, 13 cells of another threshold voltage, 322
+hold cells in two rounds to 10 ps) and left its view at -8.9 ps of setup and +10.03 ps of hold; the
+``scan_capture`` session placed 238 delay cells in six rounds (from -158.5 ps at FF) and ``scan_shift`` none,
+both ending at 10 ps or more. Its route ended with 0 violations in 24 min. A timing session on the extraction
+of that routed result read setup -42.0 ps at SS (7 endpoints) and hold +2.8 ps at FF in ``func`` and
+``scan_capture`` and +9.7 ps in ``scan_shift``, so the second route and extraction again took about 7 ps of
+hold. The slew pass found 20 nets over 288 ps and put one buffer on each (16 along their wires); that route also
+ended with 0 violations.
+
+The whole run (``make top-signoff``, 8 threads) passed electrical, clocks (clock slew 46.4 ps at TT, port skew
+32.5 ps at SS), hold in every mode (+2.8 ps at FF), DRC, LVS, routing and power (531.5 mW), missed setup by
+42.0 ps on 7 endpoints (pending rows) and IR (``tool:`` rows, 3.248% and 2.939%), and failed its record check,
+since ``runs/signoff.csv`` held build 1.1's setup (-73.1 ps). The own checks on the same databases passed the
+lane's skew (52.6 ps), clock-buffer density (lane 2.70, top 2.73), utilization (51.99%), SLVT share (10.84% at
+the top), scan flush (38 chains, 34,227 flops), scan domains, the boundary table and the IR sum at 1.25 times
+(2.788% and 1.829%), and missed flat timing (setup -38.1 ps; hold -10.5 ps at FF in every mode, a lane 1 MBIST
+output into column 1's status pipe), skew across levels at SS (100.3 ps; 81.7 ps at FF) and the spread-load IR
+run on VDD (1.874% at a clock leaf buffer in the channel between lanes 1 and 2; VSS 0.987%).
+

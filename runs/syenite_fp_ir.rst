@@ -66,3 +66,21 @@ segments next to its centre at x = 105.582 um; 52 such segments carry over 1 mA 
    M6,100.4000,18.5670,M6,105.5820,18.5670,1.833e-03
    M6,100.4000,23.9670,M6,105.5820,23.9670,1.777e-03
    M6,100.4000,29.3670,M6,105.5820,29.3670,1.768e-03
+
+Build 1.2
+---------
+
+The top's whole run of build 1.2 (signoff 1.6d) gave VDD 3.2476% at u_lane1 (304.746, 80.667) um and VSS
+2.939% at u_lane4 (105.582, 250.683) um, and its run of the grid before the hot-spot fix (``make
+top-grid-before``) 3.2546% and 2.9399%. The current file still injects each lane's power at the middle of its
+M6 straps (excerpt of ``ir/VDD.current.csv``, u_lane0's M6 segments that end at its centre, x = 105.582 um)::
+
+   M6,100.4000,13.1670,M6,105.5820,13.1670,1.895e-03
+   M6,100.4000,18.5670,M6,105.5820,18.5670,1.830e-03
+   M6,100.4000,23.9670,M6,105.5820,23.9670,1.774e-03
+   M6,100.4000,29.3670,M6,105.5820,29.3670,1.765e-03
+
+so both items stay ``tool:`` rows. The spread-load run that stands in read VDD 1.874% (1.878% before the fix)
+at ``clkbuf_leaf_60_channel_2_root_clk`` (401.274, 121.5) um, a leaf buffer of channel 2's register tree in the
+12 um channel between lanes 1 and 2, over its 1.6% limit, and VSS 0.987% (0.986%). Build 1.1's worst VDD point
+was at tree delay cells at the mouth of channel 1 (1.309%). The cause of the new point has not been traced.
