@@ -83,4 +83,9 @@ M6 straps (excerpt of ``ir/VDD.current.csv``, u_lane0's M6 segments that end at 
 so both items stay ``tool:`` rows. The spread-load run that stands in read VDD 1.874% (1.878% before the fix)
 at ``clkbuf_leaf_60_channel_2_root_clk`` (401.274, 121.5) um, a leaf buffer of channel 2's register tree in the
 12 um channel between lanes 1 and 2, over its 1.6% limit, and VSS 0.987% (0.986%). Build 1.1's worst VDD point
-was at tree delay cells at the mouth of channel 1 (1.309%). The cause of the new point has not been traced.
+was at tree delay cells at the mouth of channel 1 (1.309%). The new point is a BUFx24 at (400.464, 121.230) um
+that drives a clock gate of ``column[2].queue[0]`` placed down the channel at (403.704, 54.0) um, two tree
+delay cells by the spine and a CKINVDCx20 load cell of the tree builder beside itself; the same 13 x 40 um of
+that channel (x = 398 to 411 um, y = 100 to 140 um) also holds the trunk's riser, three more leaf buffers of
+channel 2 with their load cells, 14 tree delay cells and lane 2's pad buffer, 1,978 cells in all. Keeping the
+top's logic out of the channel below the spine, or a denser grid there, has not been tried.
