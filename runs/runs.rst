@@ -519,12 +519,20 @@ tree is built, with the flow's 10 ps margin.
      - 0 router violations, DRC and LVS pass; clock slew 46.4 ps at TT; IR 3.248% VDD, 2.939% VSS
      - 808.656 x 334.8 um
    * - build 1.2 top, whole run repeated with the record and pending rows renewed (6 threads)
-     - whole run, running
+     - whole run, SIGNOFF OPEN (27 passed; slack and IR open)
      - -42.0
      - -171
      - +2.8 (FF)
      - 0
      - as above
+     - 808.656 x 334.8 um
+   * - same top (register groups by module), ECO stage (4 threads)
+     - ECO view; route killed, out of memory
+     - -33.2 (ECO's view)
+     - not judged
+     - +10.0 (ECO's view)
+     - not judged
+     - not routed
      - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp

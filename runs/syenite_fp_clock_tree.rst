@@ -494,5 +494,10 @@ tree step and global route at 8 threads, detailed route and finish at 6):
      - -46.6 ps (TNS -422.9 ps)
      - +6.3 ps (TNS 0)
 
-The ECO and the whole run of a top built so have not been run yet.
+The ECO of that routed top (``make top-eco`` at 4 threads beside build 1.2's own checks) read +6.3 ps of setup
+and -46.2 ps of hold at its input; its functional session changed 346 cells and left its view at -33.2 ps of
+setup and +10.0 ps of hold, so that the hold cells, placed to 10 ps with the inputs 10 ps early, cost about
+40 ps of setup in the view (build 1.2's own ECO went from -46.6 to -8.9 ps with the same margins). Its route
+was then killed when the machine ran out of memory, and no routed result or whole run of a top built so
+exists yet.
 

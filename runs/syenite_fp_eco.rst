@@ -389,3 +389,7 @@ the top), scan flush (38 chains, 34,227 flops), scan domains, the boundary table
 output into column 1's status pipe), skew across levels at SS (100.3 ps; 81.7 ps at FF) and the spread-load IR
 run on VDD (1.874% at a clock leaf buffer in the channel between lanes 1 and 2; VSS 0.987%).
 
+With ``runs/signoff.csv`` and the pending rows renewed from that run (commit 4fa3d8a), the whole run repeated on
+the same database (``signoff run signoff/syenite_fp.toml -j 6 --out build/signoff/syenite_fp.rerun``) gave
+SIGNOFF OPEN: 27 checks passed, and only the pending setup and IR rows failed.
+

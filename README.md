@@ -23,13 +23,17 @@ for the lane's whole run). The clone was brought to commit 2ca12eb (the ECO's ho
 input hold, neither read before the ECO) before the top's flow began, and to d63f26c (pending rows) before
 the top's whole run. The lane's flow stages from synthesis to route were taken from build 1.1's lane of the
 same files at the same thread count, and the lane's ECO result it rebuilt was bit for bit build 1.1's.
-`make signoff` was still running its own checks, views and failing cases when this was written;
-the own checks were also run on the same databases into `build/own_early`
+`make signoff` ran to its end in 4 h 19 min and failed on the top's whole run (its record check, below) and
+on three own checks (flat timing, skew across levels and the spread-load IR run); the IR sum and its failing
+case wait on the spread run, so they did not run there, and the IR sum was computed by hand with
+`scripts/ir_sum.py` from the same files. Its views, activity, size table and every other failing case
+passed. The own checks were also run on the same databases into `build/own_early`
 while the top's whole run went on (`make -k -j4 own-checks OWN=build/own_early`, `make own-ir-spread-before
 OWN=build/own_early`). The top's whole run failed its record check, since `runs/signoff.csv` held build 1.1's
 setup; with the file and the pending rows renewed from that run (commit 4fa3d8a), the top's whole run was
 repeated on the same database (`signoff run signoff/syenite_fp.toml -j 6 --out
-build/signoff/syenite_fp.rerun`), still running when this was written.
+build/signoff/syenite_fp.rerun`), which gave SIGNOFF OPEN: 27 checks passed, and only the pending rows (setup
+and the IR `tool:` rows) fail.
 
 The lane's whole run gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
 applicable), with skew 52.6 ps at SS. The top passes hold in every mode and corner (+2.8 ps worst, at FF),
@@ -183,8 +187,9 @@ own-check miss in the same file under its check's name.
   to -8.9 ps, and the routed result read -42.0 ps. Build 1.1's reset-tree misses are gone with the reset
   tree's four registers kept apart (global route of the same top: 0.0 ps at the end of the step against
   -58.9 ps). The tree step now puts each module's registers in the group of the channel nearest their mean
-  (commit 391741f): on build 1.2's placed top its routed result read +6.3 ps at the ECO's input (TNS 0). That
-  top has not yet been through the ECO and a whole run.
+  (commit 391741f): on build 1.2's placed top its routed result read +6.3 ps at the ECO's input (TNS 0). Its
+  ECO's view then read -33.2 ps after hold repair to 10 ps (the hold cells took about 40 ps of setup), and its
+  route was killed when the machine ran out of memory; no whole run of it exists yet.
 - Flat timing: setup -38.1 ps at SS (the same paths); hold -10.5 ps at FF in every mode, from
   `u_lane1/u_mbist/mbist_fail[0]` (clocked at 521.2 ps) into `column[1].u_status_pipe/stage[0][6]` (616.0 ps),
   a lane output that the ECO repaired against the lane's view with the boundary corrections, which left this
