@@ -22,7 +22,7 @@ TOP_RESULTS = $(WORK)/results/asap7/syenite_fp/base
 .PHONY: test lane-synth lane-place lane-gp lane-dp lane-timing lane-cts lane-grt lane-route lane-final lane-eco lane-abstract top-synth top-place top-bumps top-final top-eco lane-signoff top-signoff \
   lane-grid-before top-grid-before signoff early \
   early-lane early-top check-floorplan check-floorplan-cases signoff-function signoff-function-top \
-  signoff-function-lane flow-checks four-state four-state-cases gcell-border-cases \
+  signoff-function-lane flow-checks four-state four-state-cases gcell-border-cases spef-stitch-cases \
   clean-flow
 
 # LANE
@@ -249,13 +249,19 @@ gcell-border-cases:
 	FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit tests/gcell_border/case.tcl > $(WORK)/gcell_border.log
 	grep '^GCELL_BORDER PASS' $(WORK)/gcell_border.log
 
+# The joining of parasitics across a level's pins that flat timing uses, on a block with a net each way
+spef-stitch-cases:
+	mkdir -p $(WORK)
+	CASE_DIR=$(WORK) FLOW_HOME=$(FLOW_HOME) sta -no_init -exit tests/spef_stitch/case.tcl > $(WORK)/spef_stitch.log 2>&1
+	grep '^SPEF_STITCH PASS' $(WORK)/spef_stitch.log
+
 # CI skips the flow's metric reports, which take about a minute a stage and judge nothing here. The
 # function checks run beside the flow, since neither reads what the other builds.
 flow-checks:
 	$(MAKE) -j2 lane-gp top-synth ORFS_ARGS=SKIP_REPORT_METRICS=1
 	$(MAKE) -j4 early-lane early-top check-floorplan check-floorplan-cases
 
-test: four-state four-state-cases gcell-border-cases
+test: four-state four-state-cases gcell-border-cases spef-stitch-cases
 	$(MAKE) -j3 -O signoff-function-top signoff-function-lane flow-checks
 
 # POWER-VIRUS ACTIVITY

@@ -93,7 +93,26 @@ if {$mode eq "scan_shift"} {
 }
 
 # The SDC's loads on the top's ports came after its parasitics, so the top's nets are annotated again.
+# OpenSTA does not join the top's and a lane's network of a net at the lane's pin, and leaves such a net's
+# driver with pin loads only, so every net across a lane boundary is read once more as one network, joined by
+# scripts/spef_stitch.py. The report must then find no partially annotated driver.
 if {!$ideal_wires} {
   read_spef $::env(FLAT_TOP_SPEF)
+  if {$lane_view eq ""} {
+    set stream [file tempfile stitched flat_stitched.spef]
+    close $stream
+    puts [exec python3 $root/scripts/spef_stitch.py $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $stitched {*}$lanes]
+    read_spef $stitched
+    file delete $stitched
+  }
+  sta::redirect_string_begin
   report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts $annotation
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "report_parasitic_annotation gave no count of partially annotated drivers"
+  }
+  if {$lane_view eq "" && $partial > 0} {
+    error "$partial drivers are partially annotated after the nets across the lane boundaries were joined"
+  }
 }

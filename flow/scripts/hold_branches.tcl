@@ -1,11 +1,38 @@
 # Hold repair on the branch of a hold path that has setup slack to spare. An input port's hold path often
 # shares its last gates with a setup-critical port's path, and repair_timing, which buffers near the endpoint,
 # then gives up. Here each violating path is walked back from its endpoint to the first input pin whose setup
-# slack covers a delay cell, and the largest cell that the slack covers goes in front of that pin only.
-# cells is a list of {cell setup_guard}, largest first, where the guard is the cell's slow-corner delay with
-# some margin.
+# slack covers a delay cell, and one delay cell goes in front of that pin only.
+#
+# cells is a list of {cell hold_delay setup_guard}, smallest first: hold_delay is the cell's usual delay at
+# the fast corner, and setup_guard its slow-corner delay with some margin. A path gets the smallest cell whose
+# hold delay covers its miss below the margin, or, where the setup slack covers no such cell, the largest that
+# it covers, and the next round times the rest. Build 1.2's placed top with register groups by module showed
+# why: choosing the largest cell that the setup slack covered put an HB4xp67 on each of 303 endpoints, most
+# of which missed by under 20 ps, and where a weak driver's slew slowed the cell to 138 ps at SS against its
+# 90 ps guard, the merge paths lost 40 ps of setup (+6.3 ps before the repair, -33.2 ps after).
+# Delay cells of the ECOs, with the median fast-corner delay and slow-corner delay of each on build 1.2's
+# placed top with register groups by module (BUFx2 10.8 and 26.5 ps, HB1xp67 11.4 and 27.5, HB2xp67 17.6
+# and 41.5, HB3xp67 25.2 and 59.5, HB4xp67 34.2 and 81.4): the guards are the slow delays with margin.
+set ::eco_delay_cells {{BUFx2_ASAP7_75t_L 10 35} {HB1xp67_ASAP7_75t_L 11 45} {HB2xp67_ASAP7_75t_L 17 60}
+  {HB3xp67_ASAP7_75t_L 25 75} {HB4xp67_ASAP7_75t_L 34 90}}
+
+proc choose_delay_cell {cells need spare} {
+  set chosen ""
+  foreach entry $cells {
+    lassign $entry cell delay guard
+    if {$spare < $guard} {
+      break
+    }
+    set chosen $cell
+    if {$delay >= $need} {
+      break
+    }
+  }
+  return $chosen
+}
+
 proc repair_hold_branches {cells hold_margin rounds update} {
-  set smallest_guard [lindex $cells end 1]
+  set smallest_guard [lindex $cells 0 2]
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -14,11 +41,12 @@ proc repair_hold_branches {cells hold_margin rounds update} {
       foreach point [get_property $path_end points] {
         lappend pins [get_property $point pin]
       }
-      lappend paths [lrange $pins 1 end]
+      lappend paths [list [expr {$hold_margin - [get_property $path_end slack]}] [lrange $pins 1 end]]
     }
 
     set chosen [dict create]
-    foreach pins $paths {
+    foreach path $paths {
+      lassign $path need pins
       foreach pin [lreverse $pins] {
         if {[get_property $pin direction] ne "input"} {
           continue
@@ -27,13 +55,7 @@ proc repair_hold_branches {cells hold_margin rounds update} {
         if {$setup_slack < $smallest_guard} {
           continue
         }
-        foreach pair $cells {
-          lassign $pair cell guard
-          if {$setup_slack >= $guard} {
-            dict set chosen [get_full_name $pin] [list $pin $cell]
-            break
-          }
-        }
+        dict set chosen [get_full_name $pin] [list $pin [choose_delay_cell $cells $need $setup_slack]]
         break
       }
     }
@@ -49,4 +71,32 @@ proc repair_hold_branches {cells hold_margin rounds update} {
     }
     eval $update
   }
+}
+
+# Setup relief after hold repair: a delay cell whose output misses setup steps down to the next smaller cell
+# of the list, as long as hold through it keeps hold_floor. A guard is a typical delay, and a cell behind a
+# weak driver can take half as much again.
+proc relieve_hold_branches {cells pattern hold_floor} {
+  set names [lmap entry $cells {lindex $entry 0}]
+  set steps 0
+  set kept 0
+  foreach inst [get_cells $pattern] {
+    set output [get_pins [get_full_name $inst]/Y]
+    while {[get_property $output slack_max] < 0} {
+      set index [lsearch $names [get_property $inst ref_name]]
+      if {$index <= 0} {
+        incr kept
+        break
+      }
+      set master [get_property $inst ref_name]
+      replace_cell $inst [lindex [get_lib_cells [lindex $names [expr {$index - 1}]]] 0]
+      if {[get_property $output slack_min] < $hold_floor} {
+        replace_cell $inst [lindex [get_lib_cells $master] 0]
+        incr kept
+        break
+      }
+      incr steps
+    }
+  }
+  utl::info FLW 979 "Setup relief: $steps steps down to a smaller delay cell, $kept cells still on a setup miss."
 }

@@ -70,8 +70,11 @@ if {[llength $apb_driver] == 1} {
 # 7.2 ps (+5.0 ps in the ECO's view, -2.2 ps at sign-off, u_apb/request_data[3] into u_core_regs at FF).
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning
-repair_hold_branches {{HB4xp67_ASAP7_75t_L 90} {HB3xp67_ASAP7_75t_L 75} {HB2xp67_ASAP7_75t_L 60}
-  {HB1xp67_ASAP7_75t_L 45} {BUFx2_ASAP7_75t_L 35}} 10 6 {}
+# Each delay cell is sized to its path's miss (hold_branches.tcl), and a cell that then misses setup steps
+# down while hold through it keeps 5 ps.
+repair_hold_branches $::eco_delay_cells 10 6 {}
+report_worst_slack -max
+relieve_hold_branches $::eco_delay_cells hold_branch* 5
 report_worst_slack -max
 report_worst_slack -min
 

@@ -55,10 +55,10 @@ foreach inst [$block getInsts] {
 # through a pin that took a cell in this round waits for the next round, which times the cell. A cell goes
 # only where the slack covers its guard and a setup margin: on the fifth top an HB4xp67 at column 0's main
 # gate enable, guarded by 90 ps against 92.8 ps of slack, cost 101.5 ps once routed (setup -8.7 ps at SS).
-set cells {{HB4xp67_ASAP7_75t_L 90} {HB3xp67_ASAP7_75t_L 75} {HB2xp67_ASAP7_75t_L 60}
-  {HB1xp67_ASAP7_75t_L 45} {BUFx2_ASAP7_75t_L 35}}
+# Each cell is sized to its path's miss, as in hold_branches.tcl.
+source $::env(FLOW_SCRIPTS)/hold_branches.tcl
 set setup_margin 15
-set smallest_guard [expr {[lindex $cells end 1] + $setup_margin}]
+set smallest_guard [expr {[lindex $::eco_delay_cells 0 2] + $setup_margin}]
 # Hold margin as in top_eco.tcl
 set hold_margin 10
 set guarded [dict create]
@@ -73,12 +73,13 @@ for {set round 1} {$round <= 12} {incr round} {
     foreach point [get_property $path_end points] {
       lappend pins [get_property $point pin]
     }
-    lappend paths [lrange $pins 1 end]
+    lappend paths [list [expr {$hold_margin - [get_property $path_end slack]}] [lrange $pins 1 end]]
   }
 
   set taken [dict create]
   set blocked 0
-  foreach pins $paths {
+  foreach path $paths {
+    lassign $path need pins
     set names [lmap pin $pins {get_full_name $pin}]
     set waiting 0
     foreach name $names {
@@ -110,12 +111,8 @@ for {set round 1} {$round <= 12} {incr round} {
       if {$spare < $smallest_guard} {
         continue
       }
-      foreach pair $cells {
-        lassign $pair cell guard
-        if {$spare >= $guard + $setup_margin} {
-          break
-        }
-      }
+      set cell [choose_delay_cell $::eco_delay_cells $need [expr {$spare - $setup_margin}]]
+      set guard [lindex [lsearch -inline -index 0 $::eco_delay_cells $cell] 2]
 
       set spent [expr {$spent + $guard}]
       set cone [concat [get_fanin -to $pin -flat -trace_arcs all] \
