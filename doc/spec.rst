@@ -647,7 +647,10 @@ alone. The hot-spot fix halves the M5 and M6 strap pitch over the exponential la
 M7 pairs, half a pitch over, above the same place in each lane at the top. IR figures are kept before and
 after it (``make lane-grid-before``, ``make top-grid-before`` and ``make own-ir-spread-before``). The grid's
 M5 pairs stop 2 um short of each macro, so each channel between two banks gets added M5 pairs until no point
-of its rows lies more than 2.0 um from one (the grid leaves 2.5 um between its pairs elsewhere).
+of its rows lies more than 2.0 um from one (the grid leaves 2.5 um between its pairs elsewhere). At the top the
+M5 pairs are likewise cut at each lane's 2 um halo, so each strip of rows beside a lane (the three channels and
+the core's west and east strips) gets added M5 pairs until no point of its rails lies more than 2.7 um, half
+the pitch, from one (five pairs in the current floorplan).
 
 Worst static drop at the workload's power, before and after the hot-spot fix, in build 1.2 (runs named in the
 README):

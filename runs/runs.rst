@@ -534,6 +534,30 @@ tree is built, with the flow's 10 ps margin.
      - not judged
      - not routed
      - 808.656 x 334.8 um
+   * - same top, ECO stage with delay cells sized to each path's miss (8 threads)
+     - ECO view, placed; not routed
+     - -14.2 (ECO's view)
+     - not judged
+     - +10.0 (ECO's view)
+     - not judged
+     - not routed
+     - 808.656 x 334.8 um
+   * - same top, boundary check with parasitics joined across the lane pins, then the ECO stage as above
+     - ECO view, placed; not routed
+     - +6.3 (ECO's view)
+     - 0
+     - +10.0 (ECO's view)
+     - not judged
+     - not routed
+     - 808.656 x 334.8 um
+   * - build 1.2 top, grid rebuilt without and with the channel M5 pairs, spread-load IR run on each
+     - IR only (signal wires as routed)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged; VDD 1.874% and 0.746%, VSS 0.987% and 0.737%
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

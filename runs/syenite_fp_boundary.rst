@@ -273,6 +273,41 @@ while each pin has one path and its corrected slack equals the flat one. All thr
 The ECO's functional session with these corrections left one port path at -96.7 ps at FF after its six hold
 rounds, and the ``scan_capture`` session's delay cells brought every mode's hold in its view to +5.0 ps.
 
+Parasitics across the lane pins
+-------------------------------
+
+Every flat figure above, and the corrections written from them, came from flat timing that had no wire on any
+net across a lane pin. The flat sessions read the lane's extraction once for each lane (``read_spef -path``)
+and then the top's, so such a net is two networks that meet at the lane's hierarchical pin. OpenSTA did not
+join them: ``report_parasitic_annotation`` on build 1.2's routed top at FF, ``func``, read 2,160 partially
+annotated drivers, 1,024 of them lane output buffers (``u_laneN/outputN/Y``) and 736 drivers in the queues
+that feed the lanes, and such a driver was timed with its pin loads only. Lane 1's ``mbist_fail[0]`` buffer,
+for example, drove 0.6 fF in flat timing, where the lane's part of the net holds 9.8 fF behind 821 ohm and the
+top's part 17.8 fF. Flat hold at the lane outputs was therefore pessimistic, and the corrections made the
+ECO's view so too: they put delay cells on lane outputs that the routed wire already delayed. The lane's clock
+pin was affected as well (``u_laneN_clock/Y``), so flat timing clocked each lane early by the wire from its pin.
+
+``scripts/spef_stitch.py`` now writes every such net once more as one network, named as the top's net, with
+the lane's part under the lane's path and the two pins joined in one internal node, and the flat sessions read
+it last. On that top it joined 2,184 nets over 2,768 lane pins (the remaining 31 top connections to lane pins
+have no net inside the lane), and the report then reads 0 partially annotated drivers; a flat session now
+fails on any. ``make spef-stitch-cases`` (in ``make test``) times a small block both ways: read apart, both
+boundary drivers are partially annotated and the output buffer drives 0.58 fF; joined, none is, and it drives
+26.58 fF (6 fF of the block's net with its coupling grounded, 20 fF of the top's and the load pin).
+
+On build 1.2's placed top with register groups by module (the last row of the run table), routed and
+extracted before its ECO, the check was run again with the joined networks, ``func``, ``scan_shift`` and
+``scan_capture`` at both corners (``make own-boundary``, four sessions at a time, 18 min):
+
+- flat hold at FF over the 8,872 paths matched in both runs moved by -36.4 to +143.8 ps (median +2.5 ps). The
+  outputs gained, up to +143.8 ps on scan outputs with long top wires and +109.8 ps on ``res_data``; paths into
+  the lanes lost up to 36.4 ps (``u_lane2/ray_valid``), since each lane's registers are now clocked later by
+  the wire from its clock pin.
+- the worst hold at FF of the corrected view, which the ECO repairs against, went from -46.2 to -5.6 ps.
+- the ECO's functional session then placed 140 delay cells in one round, against 303 and 19 more before, and
+  its setup stayed at +6.3 ps at SS, against -33.2 ps before (with the cells also sized to each path's miss,
+  ``flow/scripts/hold_branches.tcl``). Its view after placement read setup +6.3 ps and hold +10.0 ps at FF.
+
 Not run
 -------
 

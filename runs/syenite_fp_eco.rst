@@ -393,3 +393,46 @@ With ``runs/signoff.csv`` and the pending rows renewed from that run (commit 4fa
 the same database (``signoff run signoff/syenite_fp.toml -j 6 --out build/signoff/syenite_fp.rerun``) gave
 SIGNOFF OPEN: 27 checks passed, and only the pending setup and IR rows failed.
 
+
+Delay cells sized to the miss
+-----------------------------
+
+On build 1.2's placed top with register groups by module (routed and extracted before its ECO: setup +6.3 ps
+at SS, TNS 0), the ECO's functional session put an HB4xp67 on 494 of the 531 delay cells that it and the
+``scan_capture`` session placed, since each cell was the largest that the pin's setup slack covered, whatever
+the path missed by. Its worst setup path after the repair (-35.3 ps at SS) ran from
+``column[0].u_merge/grant[2]`` into ``column[0].u_merge/skid_data[107]``: an HB4xp67 on the branch from lane 0's
+``res_data[107]`` took 138.5 ps at SS behind an AO21x2 whose output slewed at 85 ps, against its 90 ps guard,
+while that hold path then had +58.6 ps at FF, about 50 ps more than it needed. Over all delay cells of that
+session, the median delay at FF and at SS was 10.8 and 26.5 ps for a BUFx2, 11.4 and 27.5 ps for HB1xp67, 17.6
+and 41.5 ps for HB2xp67, 25.2 and 59.5 ps for HB3xp67 and 34.2 and 81.4 ps for HB4xp67 (at most 118 ps).
+
+``flow/scripts/hold_branches.tcl`` now gives each path the smallest cell whose usual delay at FF covers its
+miss below the margin (or, where the setup slack covers none, the largest it covers, and the next round times
+the rest), in the functional and the test-mode sessions, and the functional session then steps down any delay
+cell whose output misses setup while hold through it keeps 5 ps. On the same top and the same corrections:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session
+     - Delay cells (functional)
+     - Setup at SS, view after placement
+     - Hold at FF, view after placement
+   * - largest cell that the slack covers
+     - 303 + 18 (two rounds)
+     - -35.3 ps (7 endpoints)
+     - +10.0 ps
+   * - sized to the miss
+     - 303 + 19 + 1 (three rounds)
+     - -14.2 ps (3 endpoints)
+     - +10.0 ps
+   * - sized to the miss, boundary corrections from the joined parasitics
+     - 140 (one round)
+     - +6.3 ps (TNS 0)
+     - +10.0 ps
+
+The third row's corrections come from flat timing with the parasitics joined across the lane pins (record
+*Lane boundary, view against flat*, section *Parasitics across the lane pins*). The setup relief step found
+nothing to step down in that run, and in the second it kept three cells, whose smaller cell left hold under
+5 ps. The ``scan_capture`` session placed 218, 222 and 223 delay cells in six rounds, and ``scan_shift`` none.

@@ -89,3 +89,38 @@ delay cells by the spine and a CKINVDCx20 load cell of the tree builder beside i
 that channel (x = 398 to 411 um, y = 100 to 140 um) also holds the trunk's riser, three more leaf buffers of
 channel 2 with their load cells, 14 tree delay cells and lane 2's pad buffer, 1,978 cells in all. Keeping the
 top's logic out of the channel below the spine, or a denser grid there, has not been tried.
+
+Channel straps
+--------------
+
+The hot spot of build 1.2 lies at the west end of the rails in the channel between lanes 1 and 2, not under
+a weak strap pitch. The core grid's M5 pairs stand every 5.4 um from x = 0.78 um, and a pair is cut where it
+runs into a lane's 2 um halo. The channel's rails run from x = 400.356 to 408.294 um; the pitch put a VDD strap
+at 400.380 um, which the halo cut, and the next at 405.780 um, so the leaf buffer at 401.274 um drew its
+current 4.5 um along an 18 nm M1 rail (VSS kept its strap at 400.572 um). Channel 1 and the core's west strip
+left rail ends 5.0 and 5.8 um from a pair too, under less load; channel 3 and the east strip none over 2.7 um. ``flow/scripts/top_pdn.tcl`` now adds M5 pairs to each strip
+of rows beside a lane (the three channels and the core's west and east strips) until no rail point lies more
+than 2.7 um, half the pitch, from a pair that stands 0.5 um or more inside the halos: five pairs, whose VDD
+straps the grid put at x = 2.28 and 8.58 um (west strip), 202.62 and 207.96 um (channel 1) and 402.00 um
+(channel 2).
+
+The fix was judged on build 1.2's routed top (sign-off's copy of its final database and its power report),
+with the supply wires removed and the grid built again by the grid script, before and after the change, and
+the spread-load run on each (``make own-ir-spread`` with ``SPREAD_DB`` set to the rebuilt database). The
+signal wires were left as routed, which this run does not read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - rebuilt without the channel straps
+     - 1.874% at ``clkbuf_leaf_60_channel_2_root_clk`` (401.274, 121.5) um
+     - 0.987% at ``u_lane4_clock_delay9135`` (9.396, 267.03) um
+   * - rebuilt with them
+     - 0.746% at a lane strap sink (63.4, 104.967) um
+     - 0.737% at ``clkbuf_2_1_0_west_ports_root_clk`` (36.288, 170.91) um
+
+The first row equals build 1.2's own run, so the rebuilt grid stands for the routed one. The change goes in
+at the floorplan, so a layout with it comes from a new run of the top's flow.
