@@ -22,7 +22,7 @@ TOP_RESULTS = $(WORK)/results/asap7/syenite_fp/base
 .PHONY: test lane-synth lane-place lane-gp lane-dp lane-timing lane-cts lane-grt lane-route lane-final lane-eco lane-abstract top-synth top-place top-bumps top-final top-eco lane-signoff top-signoff \
   lane-grid-before top-grid-before signoff early \
   early-lane early-top check-floorplan check-floorplan-cases signoff-function signoff-function-top \
-  signoff-function-lane flow-checks four-state four-state-cases gcell-border-cases spef-stitch-cases \
+  signoff-function-lane flow-checks four-state four-state-cases gcell-border-cases spef-stitch-cases record-figures \
   clean-flow
 
 # LANE
@@ -179,6 +179,12 @@ lane-grid-before: lane-eco
 	  openroad -no_init -exit scripts/grid_before.tcl > $(WORK)/fp_lane_grid_before.log
 	signoff run signoff/fp_lane.toml --only power,ir -D odb=$(WORK)/fp_lane_grid_before.odb \
 	  --out build/signoff/fp_lane.grid_before
+
+# The record check of a whole run compares its main figures with runs/signoff.csv. This renews both levels'
+# rows from the whole runs' reports, for a build whose figures are to stand.
+record-figures:
+	python3 scripts/record_figures.py fp_lane build/signoff/fp_lane/report.json runs/signoff.csv
+	python3 scripts/record_figures.py syenite_fp build/signoff/syenite_fp/report.json runs/signoff.csv
 
 # The top's grid without its hot-spot fix, judged by sign-off's IR run and by the spread-load run of the own
 # checks (make own-ir-spread-before), which reads this database.

@@ -295,6 +295,13 @@ fails on any. ``make spef-stitch-cases`` (in ``make test``) times a small block 
 boundary drivers are partially annotated and the output buffer drives 0.58 fF; joined, none is, and it drives
 26.58 fF (6 fF of the block's net with its coupling grounded, 20 fF of the top's and the load pin).
 
+The own checks were run again with the joined networks on build 1.2's final databases (``make own-skew`` and
+``make own-flat-timing FLAT_MODES=func``): flat timing in ``func`` read hold +2.8 ps at FF and setup -42.0 ps
+at SS (TNS -197.9 ps), the whole run's own worst figures, against -10.5 ps and -38.1 ps before; skew across
+levels read 98.9 ps at SS and 71.9 ps at FF, against 100.3 ps and 81.7 ps. With the lanes' clock pin wires in,
+the latest registers at SS are now a lane's (``u_lane6/u_exp/ray_line2[20]`` at 893.3 ps) and the earliest the
+top's (``column[0].queue[1]`` at 794.4 ps); before, the top's were latest.
+
 On build 1.2's placed top with register groups by module (the last row of the run table), routed and
 extracted before its ECO, the check was run again with the joined networks, ``func``, ``scan_shift`` and
 ``scan_capture`` at both corners (``make own-boundary``, four sessions at a time, 18 min):

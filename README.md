@@ -154,13 +154,18 @@ counts as signed off.
 The test command is `make test`, which `.ci/run` calls. It runs the function checks of both levels
 (`signoff run ... --only lock,design,bench,mutants,coverage`), the four-state reset simulation
 and its failing case, the lane flow through global placement, `signoff run --early` on the placed lane and the
-synthesized top, and the floorplan check with its failing case.
+synthesized top, the floorplan check with its failing case, the ECO's search for wires ending on a gcell border,
+and the joining of parasitics across a level's pins that flat timing uses (`make spef-stitch-cases`: a small
+block whose two boundary drivers are partially annotated when its extraction and the top's are read apart, and
+carry both levels' wire when joined).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the lane with its ECO stage), runs the
 whole `signoff run` of each level, the IR runs of both levels without their hot-spot fixes (`make
 lane-grid-before`, `make top-grid-before`, `make own-ir-spread-before`), and the project's own checks
 with their failing cases (`flow/own_checks.mk`): flat timing of the whole hierarchy in sta in every mode at
-both corners, skew per lane and across levels, lane utilization, SLVT share, clock-buffer density, IR of both
+both corners (each net across a lane pin read as one network joined from both levels' extractions by
+`scripts/spef_stitch.py`, since OpenSTA leaves such a net's driver with pin loads only; a session fails on any
+partially annotated driver), skew per lane and across levels, lane utilization, SLVT share, clock-buffer density, IR of both
 levels per rail at 1.25 times, the top's IR with each lane's power spread over its supply straps (a stand-in
 for the sign-off IR figure, see above), the scan flush of every chain of both levels, the clock domain of
 each of the top's chains, and the paths across the lane pins timed with the lanes' Liberty views and flat, side
@@ -169,7 +174,8 @@ integration notes). It takes several hours and runs outside CI. The top's ECO st
 check on the routed top first in `func`, `scan_shift` and `scan_capture`, and each of its sessions times the
 lane pins with the corrections that it writes for its mode (record *Lane boundary, view against flat*), and
 it repairs hold to 10 ps in every mode with each input held 10 ps before its budget (the SDC's *ECO hold at
-input ports*). Its
+input ports*), with each delay cell sized to its path's miss and stepped down where it then misses setup
+(record *syenite_fp ECO stage and whole run*, *Delay cells sized to the miss*). Its
 routed result is then extracted once more, and every input over 288 ps of slew there, lane pins and output
 ports included, gets buffers along its routed wire before a last incremental route (record *Slew on extracted
 wires*).
