@@ -44,20 +44,36 @@ proc repair_hold_branches {cells hold_margin rounds update} {
       lappend paths [list [expr {$hold_margin - [get_property $path_end slack]}] [lrange $pins 1 end]]
     }
 
+    # Each path takes the input pin with the most setup slack, the nearer its endpoint on a tie, so that its
+    # cell goes on the branch that the setup-critical paths share least: on the placed top of the channel
+    # straps, a cell at a merge skid register's D pin, which the grant path shares, cost 134 ps at SS, where
+    # the lane output's own branch had slack to spare. A pin that several paths take gets the largest need.
     set chosen [dict create]
     foreach path $paths {
       lassign $path need pins
+      set best ""
+      set best_slack $smallest_guard
       foreach pin [lreverse $pins] {
         if {[get_property $pin direction] ne "input"} {
           continue
         }
         set setup_slack [get_property $pin slack_max]
-        if {$setup_slack < $smallest_guard} {
-          continue
+        if {$setup_slack eq "INF"} {
+          set setup_slack 1e30
         }
-        dict set chosen [get_full_name $pin] [list $pin [choose_delay_cell $cells $need $setup_slack]]
-        break
+        if {$setup_slack > $best_slack} {
+          set best $pin
+          set best_slack $setup_slack
+        }
       }
+      if {$best eq ""} {
+        continue
+      }
+      set name [get_full_name $best]
+      if {[dict exists $chosen $name]} {
+        set need [expr {max($need, [lindex [dict get $chosen $name] 1])}]
+      }
+      dict set chosen $name [list $best $need $best_slack]
     }
     utl::info FLW 978 "Hold round $round: [llength $paths] endpoints under [format %.1f $hold_margin] ps,\
       [dict size $chosen] delay cells placed."
@@ -66,7 +82,8 @@ proc repair_hold_branches {cells hold_margin rounds update} {
     }
 
     dict for {name choice} $chosen {
-      lassign $choice pin cell
+      lassign $choice pin need setup_slack
+      set cell [choose_delay_cell $cells $need $setup_slack]
       insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin -buffer_name hold_branch
     }
     eval $update

@@ -71,8 +71,16 @@ if {[llength $apb_driver] == 1} {
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning
 # Each delay cell is sized to its path's miss (hold_branches.tcl), and a cell that then misses setup steps
-# down while hold through it keeps 5 ps.
-repair_hold_branches $::eco_delay_cells 10 6 {}
+# down while hold through it keeps 5 ps. After each round the delay cells' nets take the placement estimate:
+# left to the extracted network that no longer matches them, the placed top of the channel straps read
+# -6,026.7 ps of setup after the repair, and the relief step judged on that.
+repair_hold_branches $::eco_delay_cells 10 6 {
+  foreach inst [get_cells -quiet hold_branch*] {
+    foreach net [get_nets -of_objects $inst] {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
 report_worst_slack -max
 relieve_hold_branches $::eco_delay_cells hold_branch* 5
 report_worst_slack -max
