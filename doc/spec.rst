@@ -282,7 +282,8 @@ The top's ``clk`` tree is a fixed structure, built by script before the tree bui
   mean of its module's sinks, so that paths inside a module share the clock down to the group's root; a module
   that spreads over more than 170 um (the pipelines that cross columns, and the reset tree) has each sink join
   the group of its nearest channel. Build 1.2 still grouped every sink by its own location, and its setup
-  misses ran between two groups inside the merge stages.
+  misses ran between two groups inside the merge stages; build 1.3, grouped by module, meets setup at sign-off
+  (+10.1 ps at SS), and its port skew misses (49.4 ps, a listed miss).
 - Each clock gate is copied for every cluster of up to 24 of its registers within 15 um, beside them. The tree
   builder builds a local tree under each group root, with the gate copies among its sinks, and nothing above.
 - The top's own cells fill about a tenth of its rows, and are placed at a density of 0.20 so that its clock

@@ -558,6 +558,49 @@ tree is built, with the flow's 10 ps margin.
      - not judged
      - not judged; VDD 1.874% and 0.746%, VSS 0.987% and 0.737%
      - 808.656 x 334.8 um
+   * - build 1.3 top (channel straps), floorplan to global route (``make -o top-synth -o lane-abstract top-eco``,
+       8 threads)
+     - global route
+     - -0.02 (after repair; -48.0 before)
+     - -0.02
+     - +10.02
+     - 0
+     - not judged
+     - 808.656 x 334.8 um
+   * - same, detailed route, final report, extraction and boundary check at the ECO's input
+     - routed (0 violations)
+     - -7.85 (sign-off's extraction)
+     - not read
+     - -26.55 (FF, inputs 10 ps early)
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - same, ECO functional session with each delay cell at the pin nearest the endpoint; route stopped
+     - ECO view, placed
+     - -14.1 (ECO's view)
+     - not judged
+     - +10.0 (ECO's view)
+     - not judged
+     - not routed
+     - 808.656 x 334.8 um
+   * - same, ECO sessions again with the delay cells on the branch with the most setup slack (commit 8c80cfb),
+       then route, extraction, slew pass (25 buffers), route, final report and GDS by hand
+     - ECO routed (0 violations both times); flat timing of the first routed result +1.5 / -1.8 (FF)
+     - +8.9 (ECO's view)
+     - 0
+     - +10.0 (ECO's view)
+     - 0
+     - 0 router violations
+     - 808.656 x 334.8 um
+   * - build 1.3 top, sign-off without DRC and LVS (``--out build/signoff/syenite_fp.preview``, 8 threads)
+     - SIGNOFF FAIL: slack (pending setup rows with nothing under them), clocks (port skew 49.4 ps), record
+       (setup); IR open
+     - +10.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - routing clean; clock slew 42.0 ps at TT; IR 3.248% VDD, 2.940% VSS
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

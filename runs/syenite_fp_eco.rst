@@ -436,3 +436,47 @@ The third row's corrections come from flat timing with the parasitics joined acr
 *Lane boundary, view against flat*, section *Parasitics across the lane pins*). The setup relief step found
 nothing to step down in that run, and in the second it kept three cells, whose smaller cell left hold under
 5 ps. The ``scan_capture`` session placed 218, 222 and 223 delay cells in six rounds, and ``scan_shift`` none.
+
+Build 1.3: the top with channel straps, stage by stage
+------------------------------------------------------
+
+Not one ``make signoff``, but its steps in a clean clone: commit 7289d6d (channel straps) with the lane's flow
+and whole run from build 1.2 (identical lane files) and the top's synthesis from the run of the last section
+(identical inputs, 8 threads). ``make -o top-synth -o lane-abstract top-eco`` ran the top's floorplan,
+placement, tree, global and detailed route, final report, the extraction and the boundary check at the ECO's
+input (8 threads). Its functional ECO session, with the delay cells at each hold path's pin nearest the
+endpoint whose slack covered them, left its view at -14.1 ps of setup at SS (one endpoint,
+``column[0].u_merge/grant[2]`` into ``skid_data[11]``: an HB3xp67 at the D pin, behind an AO21x2 whose output
+slewed at 98 ps, took 134 ps at SS against its 75 ps guard, on a segment that the grant path shares). Its
+route was stopped, and the ECO's sessions ran again with commit 8c80cfb's choice (the input pin with the most
+setup slack on the hold path) and the cells' nets estimated after each round; the rest of the recipe (route,
+extraction, slew pass, route, final report and GDS) then ran by hand with the Makefile's commands.
+
+- Tree step: target 862.4 ps at SS (lane view latency 252.4 ps); 47 clock gates, 675 copies.
+- Global route: setup -48.0 ps repaired to -0.02 ps, hold +10.02 ps.
+- At the ECO's input (sign-off's extraction): setup -7.85 ps, hold -26.55 ps (inputs 10 ps early, boundary
+  corrections from the joined parasitics).
+- Functional session: 306 and 14 delay cells in two rounds; view +8.9 ps setup at SS, +10.0 ps hold at FF.
+  ``scan_capture``: 251 delay cells in six rounds, from -165.6 ps at FF; ``scan_shift``: none.
+- The ECO route ended without violations (611 changed cells); flat timing of the routed result, with the
+  joined parasitics, read setup +1.5 ps at SS and hold -1.8 ps at FF in ``func`` (``scan_in[18]`` into lane
+  4's first scan flop; the ECO's view had it at 10 ps or more). The slew pass put 25 buffers on nets over
+  288 ps (19 along their wires).
+
+The run without DRC and LVS on the final database (``--out build/signoff/syenite_fp.preview``, 8 threads)
+read setup +10.1 ps at SS in ``func`` and ``mbist``, hold +3.0 ps at FF in ``scan_shift`` and ``scan_capture``
+(+4.8 ps in ``func``), clock slew 42.0 ps at TT, power 532.0 mW and IR 3.248% and 2.940% (``tool:`` rows), and
+missed port skew: 49.4 ps at SS (50.0 ps at TT, 49.2 ps at FF) against 44.65 ps, 32 of 550 port registers over,
+the earliest ``column[3].u_merge/out_data[105]`` at 801.3 ps against the mean 850.7 ps. Its clock path runs from
+the trunk's east tap through ``east_ports_root``, 13 tree delay cells, two leaf buffers and the module's main
+gate copy ``u_icg_635`` (16 registers); the tree step's estimate had put every register within 40 ps of its
+862.4 ps target. The pending setup rows were removed, port skew rows added, and ``runs/signoff.csv`` renewed
+from that run (commit cd1c54d) before the whole run.
+
+Own checks on the same files (``make -k -j3 own-checks``, lane of build 1.2): flat timing passes in ``func``
+(setup +1.5 ps, hold +4.3 ps), ``mbist`` and ``scan_capture`` (hold +1.8 ps), and misses hold in ``scan_shift``
+by 4.4 ps at FF on five ``apb_prdata`` output ports, whose output delay counts from the mean arrival of all
+registers in flat timing. Skew across levels misses: 100.2 ps at SS and 107.5 ps at FF, with the same
+``column[3].u_merge`` registers earliest. The spread-load IR run passes (VDD 0.921%, VSS 0.893%), as do the IR
+sum at 1.25 times (1.597%, 1.711%), clock-buffer density (2.80), SLVT share (10.80%), the scan flush of 38
+chains (34,227 flops) and the scan domains (6 chains).
