@@ -601,6 +601,14 @@ tree is built, with the flow's 10 ps margin.
      - 0
      - routing clean; clock slew 42.0 ps at TT; IR 3.248% VDD, 2.940% VSS
      - 808.656 x 334.8 um
+   * - build 1.3 top, whole run (8 threads, commit cd1c54d)
+     - whole run, SIGNOFF OPEN (27 passed; clocks and IR open on pending rows)
+     - +10.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router violations, DRC and LVS pass; port skew 49.4 ps; IR 3.248% VDD, 2.940% VSS
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

@@ -480,3 +480,7 @@ registers in flat timing. Skew across levels misses: 100.2 ps at SS and 107.5 ps
 ``column[3].u_merge`` registers earliest. The spread-load IR run passes (VDD 0.921%, VSS 0.893%), as do the IR
 sum at 1.25 times (1.597%, 1.711%), clock-buffer density (2.80), SLVT share (10.80%), the scan flush of 38
 chains (34,227 flops) and the scan domains (6 chains).
+
+The whole run on the same database at commit cd1c54d (``signoff run signoff/syenite_fp.toml -j 8``, 60 min,
+DRC 50 min of it) gave SIGNOFF OPEN: 27 checks passed, among them slack (60 of 60 items), DRC, LVS, routing
+and record, and only the pending rows failed (port skew in ``clocks``, the IR ``tool:`` rows).

@@ -16,44 +16,38 @@ written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the signe
 with three added M5 pairs in each bank row's channels.*
 
 **Status: the lane is signed off; the top is not.** Release 1.0 (commit 0ad8be4, tag `release-1.0`) is the
-last build whose top meets setup and hold in every mode (+2.2 ps and +1.4 ps). The figures below are those of
-the build of 2026-12-25, evening (*build 1.2* in the run records): `make signoff` on a clean clone of commit
-c4698fc, which keeps the reset tree's four registers apart (6 threads for the lane's flow, 8 for the top's, 4
-for the lane's whole run). The clone was brought to commit 2ca12eb (the ECO's hold margins and the SDC's ECO
-input hold, neither read before the ECO) before the top's flow began, and to d63f26c (pending rows) before
-the top's whole run. The lane's flow stages from synthesis to route were taken from build 1.1's lane of the
-same files at the same thread count, and the lane's ECO result it rebuilt was bit for bit build 1.1's.
-`make signoff` ran to its end in 4 h 19 min and failed on the top's whole run (its record check, below) and
-on three own checks (flat timing, skew across levels and the spread-load IR run); the IR sum and its failing
-case wait on the spread run, so they did not run there, and the IR sum was computed by hand with
-`scripts/ir_sum.py` from the same files. Its views, activity, size table and every other failing case
-passed. The own checks were also run on the same databases into `build/own_early`
-while the top's whole run went on (`make -k -j4 own-checks OWN=build/own_early`, `make own-ir-spread-before
-OWN=build/own_early`). The top's whole run failed its record check, since `runs/signoff.csv` held build 1.1's
-setup; with the file and the pending rows renewed from that run (commit 4fa3d8a), the top's whole run was
-repeated on the same database (`signoff run signoff/syenite_fp.toml -j 6 --out
-build/signoff/syenite_fp.rerun`), which gave SIGNOFF OPEN: 27 checks passed, and only the pending rows (setup
-and the IR `tool:` rows) fail.
+last release. The lane's figures below are those of build 1.2 (`make signoff` on a clean clone of commit
+c4698fc, 2026-12-25; its lane flow stages from build 1.1's lane of the same files). The top's figures are those
+of *build 1.3* (2026-12-25/26), which is not one `make signoff` but its steps in a clean clone of commit
+7289d6d: the lane's flow, ECO and whole run taken from build 1.2 (the lane's files are unchanged), the top's
+synthesis from a run of the same inputs at the same thread count, then `make -o top-synth -o lane-abstract
+top-eco` (floorplan with the new channel straps, placement, tree, route, extraction, boundary check and the
+ECO, 8 threads). The ECO's sessions ran again with commit 8c80cfb's delay-cell placement, and the rest of its
+recipe by hand with the Makefile's commands (record *syenite_fp ECO stage and whole run*, *Build 1.3*). The
+top's whole run is `signoff run signoff/syenite_fp.toml -j 8` at commit cd1c54d, after a run without DRC and
+LVS (`--out build/signoff/syenite_fp.preview`) from which `runs/signoff.csv` and the pending rows were renewed;
+the own checks ran on that run's files (`make -k -j3 own-checks TOP_SIGNOFF=build/signoff/syenite_fp.preview`).
 
 The lane's whole run gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable), with skew 52.6 ps at SS. The top passes hold in every mode and corner (+2.8 ps worst, at FF),
-slew and capacitance on every pin, clock slew (46.4 ps at TT at most on a register) and port skew, DRC, LVS
-and routing. It misses setup by 42.0 ps at SS on 7 endpoints of the merge stages' grant paths (-73.1 ps on
-125 endpoints in build 1.1), whose launching and capturing registers the tree step had put in the register
-groups of two channels, so that the 5% derates act on both clock paths from the trunk's riser down. The tree
-step now puts each module's registers in one group: on the same placed top the routed result read +6.3 ps at
-the ECO's input against -46.6 ps (record *Register groups by module*); no whole run of it exists yet. The
-top's IR figure is a `tool:` row, and the project's stand-in for it now misses on VDD (1.874% against 1.6%).
+applicable), with skew 52.6 ps at SS. The top's whole run of build 1.3 gives **SIGNOFF OPEN**: 27 checks
+passed, and only pending rows fail: port skew (49.4 ps at SS against 44.65 ps, at column 3's merge output
+registers) and the IR `tool:` rows. It meets setup (+10.1 ps at SS; build 1.2 missed by 42.0 ps) and hold in
+every mode and corner (+3.0 ps), clock slew (42.0 ps at TT), DRC, LVS, routing and its record. The own checks
+on its files pass except flat timing in `scan_shift` (-4.4 ps at five APB output ports) and skew across
+levels (100.2 ps at SS, 107.5 ps at FF); the spread-load IR run, which missed on build 1.2 (1.874%), now reads
+VDD 0.921% after the channel straps. The own checks' failing cases were not run on build 1.3 (they passed on
+build 1.2). The flat checks now join the two levels' parasitics on every net across a lane pin, which they had
+left without wire (record *Lane boundary, view against flat*).
 
 The RTL is frozen (see *RTL freeze* in the specification). Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-The figures come from build 1.2: the lane's whole run (`make lane-signoff`, that is `signoff run
-signoff/fp_lane.toml -j 4`, build/signoff/fp_lane/report.json), the top's whole run (`make top-signoff`,
-`signoff run signoff/syenite_fp.toml -j 8`, build/signoff/syenite_fp/report.json) and the own checks on the
-same databases (`make own-checks`).
+The lane's figures come from build 1.2: its whole run (`make lane-signoff`, that is `signoff run
+signoff/fp_lane.toml -j 4`, build/signoff/fp_lane/report.json) and the own checks on its databases. The top's
+come from build 1.3: its whole run (`signoff run signoff/syenite_fp.toml -j 8`, build/signoff/syenite_fp/
+report.json) and the own checks on the same databases, which read the lane of build 1.2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,28 +61,29 @@ same databases (`make own-checks`).
 | Lane IR drop, workload power | 0.8% a rail | VDD 0.357%, VSS 0.476% | same run |
 | Lane power in the virus window | none | 64.55 mW | same run |
 | Lane utilization, routed | 52% within one point | 51.99% | `make own-utilization` |
-| SLVT share | at most 35% | lane 17.78%, top 10.84% of cells | `make own-slvt-share` |
+| SLVT share | at most 35% | lane 17.78% (build 1.2), top 10.80% of cells (build 1.3) | `make own-slvt-share` |
 | Lane clock skew | 80 ps | 52.6 ps at SS, 41.8 ps at FF | `make own-skew`, lane part |
-| Clock-buffer density in 20 x 20 um windows | 3 times the mean | lane 2.70, top 2.73 | `make own-clock-buffer-density` |
+| Clock-buffer density in 20 x 20 um windows | 3 times the mean | lane 2.70 (build 1.2), top 2.80 (build 1.3) | `make own-clock-buffer-density` |
 | Coverage of the RTL | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | both whole runs |
 | Mutants | 85% of 30, 70% of 20 in control | lane 100% and 100%; top 100% and 100% | both whole runs |
-| Top setup, SS, `func` and `mbist` | 0 | -42.0 ps, 7 of 16,999 endpoints, TNS -0.171 ns (`column[0].u_merge/grant[2]` into its skid registers; `column[1].u_merge/grant[2]` into its output registers) | top whole run |
-| Top hold, every mode and corner | 0 | +2.8 ps (at FF, every mode) | same run |
-| Top port skew, `clk` at SS | 44.65 ps | 32.5 ps (31.1 ps at TT, 29.9 ps at FF) | same run |
-| Top clock slew at TT | 60 ps | 46.4 ps at `u_accept_pipe/stage[0][0]` | same run |
+| Top setup, SS, `func` and `mbist` | 0 | +10.1 ps | top whole run (build 1.3) |
+| Top hold, every mode and corner | 0 | +3.0 ps (at FF, `scan_shift` and `scan_capture`; +4.8 ps in `func`) | same run |
+| Top port skew, `clk` | 44.65 ps | 49.4 ps at SS, 50.0 ps at TT, 49.2 ps at FF (over: `column[3].u_merge/out_data[105]` at 801.3 ps against the mean 850.7 ps at SS, 32 of 550 port registers) | same run |
+| Top clock slew at TT | 60 ps | 42.0 ps at `column[2].queue[0].u_queue/entry[3].contents[106]` | same run |
 | Top capacitance and slew | Liberty's limits; 320 ps, lane inputs and ports too | met | same run |
-| Top DRC, LVS, routing | clean | clean (router 0, deck of 258 rules 0, LVS with no short or open) | same run |
-| Top IR drop, workload power (sign-off) | 1.6% a rail | VDD 3.248%, VSS 2.939%, at lane centres (a fault of the command, below) | same run |
-| Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 1.874% (over), VSS 0.987%, VDD at the clock leaf buffer `clkbuf_leaf_60_channel_2_root_clk` (401.3, 121.5) um in the channel between lanes 1 and 2 | `make own-ir-spread` |
-| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 2.788%, VSS 1.829% (lane's sign-off figure plus the top's spread figure, each times 1.25) | `scripts/ir_sum.py` by hand, since `make own-ir-sum` waits on the spread run, which failed |
-| Top power in the virus window | none | 531.5 mW | top whole run |
-| Skew across levels, flat | 100 ps | 100.3 ps at SS (over: `column[2].queue[0]`'s registers at 879.3 ps, lane 4's exponential unit at 779.0 ps), 81.7 ps at FF | `make own-skew`, flat part |
-| Flat timing of the whole hierarchy | 0 | setup -38.1 ps at SS (`func`, `mbist`; the merge grant paths); hold -10.5 ps at FF in every mode (`u_lane1/u_mbist/mbist_fail[0]` into `column[1].u_status_pipe`) | `make own-flat-timing` |
+| Top DRC, LVS, routing | clean | clean (router 0 violations, DRC deck 0, LVS with no short or open) | same run |
+| Top IR drop, workload power (sign-off) | 1.6% a rail | VDD 3.248%, VSS 2.940%, at lane centres (a fault of the command, below) | same run |
+| Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 0.921% at `clkbuf_3_0_0_channel_2_root_clk` (407.4, 135.0) um, VSS 0.893% at `clkbuf_2_3_0_west_ports_root_clk` (80.9, 155.3) um | `make own-ir-spread` (build 1.3) |
+| IR of both levels at 1.25 times the virus power | 3% a rail | VDD 1.597%, VSS 1.711% (lane's sign-off figure plus the top's spread figure, each times 1.25) | `make own-ir-sum` (build 1.3 top, build 1.2 lane) |
+| Top power in the virus window | none | 532.0 mW | top whole run (build 1.3) |
+| Skew across levels, flat | 100 ps | 100.2 ps at SS, 107.5 ps at FF (over: the same `column[3].u_merge` output registers earliest, at 801.3 ps at SS; `column[2].queue[0]` and `column[0].u_merge` latest) | `make own-skew`, flat part (build 1.3) |
+| Flat timing of the whole hierarchy | 0 | setup +1.5 ps at SS; hold +4.3 ps at FF in `func` and `mbist`, +1.8 ps in `scan_capture`, -4.4 ps in `scan_shift` (5 endpoints, TNS -111.9 ps: `u_apb/prdata` into the output ports `apb_prdata`, whose output delay counts from the mean arrival of all 34,173 registers in flat timing and of the top's own in the top's) | `make own-flat-timing` (build 1.3) |
 | Scan flush, routed netlists | every chain repeats its input | lane 4 chains, 3,364 flops; top with its lanes 38 chains, 34,227 flops | `make own-scan-shift` |
 | Scan chains in one clock domain | every chain | 6 top chains, each in one domain | `make own-scan-domains` |
 
 IR before and after the hot-spot fixes (the lane's second M5 and M6 straps over the exponential lanes, the top's
-second M7 pairs over the same place in each lane), worst static drop per rail at the workload's power:
+second M7 pairs over the same place in each lane), worst static drop per rail at the workload's power, on
+build 1.2 (the grid runs before the fix were not run on build 1.3):
 
 | Level and run | Rail | Before the fix | After the fix | Runs |
 |---|---|---|---|---|
@@ -101,13 +96,17 @@ second M7 pairs over the same place in each lane), worst static drop per rail at
 | Both levels at 1.25 times (lane sign-off plus top spread) | VDD | 3.059% | 2.788% | sums of the rows above; `make own-ir-sum` |
 | Both levels at 1.25 times | VSS | 2.094% | 1.829% | same |
 
-The top's worst drop sits at a clock leaf buffer in the channel between lanes 1 and 2 (spread run) or at the
-lane centres (sign-off's point load), away from the fix, so its figures hardly move; the lane's worst drop
-moves from the exponential lanes to the buffers of its register tree. In build 1.1 the spread run's worst VDD
-drop was 1.309%, at tree delay cells at the mouth of channel 1.
+On build 1.2 the top's worst drop sat at a clock leaf buffer in the channel between lanes 1 and 2 (spread run)
+or at the lane centres (sign-off's point load), away from the M7 fix, so its figures hardly moved; the lane's
+worst drop moves from the exponential lanes to the buffers of its register tree. The spread run's hot spot was
+the west end of that channel's rails, 4.5 um from the nearest VDD strap, since the strap pitch had put the
+other one inside a lane's halo. Build 1.3's grid adds M5 pairs in each strip of rows beside a lane (record
+*syenite_fp IR drop*, *Channel straps*): on build 1.2's routed top with its grid rebuilt, the spread run read
+VDD 1.874% without and 0.746% with them (VSS 0.987% and 0.737%), and build 1.3's own top reads VDD 0.921% and
+VSS 0.893%.
 
 The IR analysis of `signoff` draws each hardened lane's power at the middle of each of the lane's M6 supply
-straps. In the top's `ir/VDD.current.csv` of build 1.2's run (and build 1.1's), every M6 segment of `u_lane0`'s straps next to
+straps. In the top's `ir/VDD.current.csv` of build 1.2's run (and build 1.1's and 1.3's), every M6 segment of `u_lane0`'s straps next to
 x = 105.582 um, the lane's centre, carries about 1.9 mA into that column (for example `M6,100.4000,13.1670,
 M6,105.5820,13.1670,1.895e-03`), so the worst drop sits at a lane centre. This is listed as a fault of the
 command (a `tool:` row in `signoff/pending`), and `scripts/ir_spread.tcl` (`make own-ir-spread`) stands in for
@@ -116,7 +115,7 @@ map, scaled to the lane's 64.55 mW. The IR sum takes the lane's sign-off figure 
 
 ![Routed top](doc/images/syenite_fp_routed.png)
 
-*The routed top of build 1.2 after its ECO stage and slew pass (808.656 x 334.8 um) with its M8 and M9 straps and the V7
+*The routed top of build 1.3 after its ECO stage and slew pass (808.656 x 334.8 um) with its M8 and M9 straps and the V7
 and V8 cuts hidden: eight lanes in two rows of four, the spine between the rows and the channels between the
 columns. Written by `scripts/layout_picture.tcl` (`LAYOUT_ROUTING=1`, `LAYOUT_HIDE_LAYERS="V7 M8 V8 M9"`,
 `LAYOUT_PIXELS=1200`) from the top's `eco/6_final.odb`.*
@@ -182,32 +181,28 @@ wires*).
 
 ## Open items
 
-Each sign-off miss below stands in `signoff/pending` with its figure, from build 1.2's whole runs, and each
+Each sign-off miss below stands in `signoff/pending` with its figure, from build 1.3's top whole run, and each
 own-check miss in the same file under its check's name.
 
-- Top setup: -42.0 ps at SS in `func` and `mbist`, 7 endpoints (TNS -0.171 ns), from the grant registers of
-  column 0's and column 1's merge stages into their skid and output registers. The tree step put the grant
-  registers and the data registers of each of these modules into the register groups of two channels, so
-  their clock paths part at the trunk's riser and the 5% derates act on about 700 ps of each: at the ECO's
-  input the worst path read -46.6 ps with the derates and +56.8 ps without. The ECO's resizing brought its view
-  to -8.9 ps, and the routed result read -42.0 ps. Build 1.1's reset-tree misses are gone with the reset
-  tree's four registers kept apart (global route of the same top: 0.0 ps at the end of the step against
-  -58.9 ps). The tree step now puts each module's registers in the group of the channel nearest their mean
-  (commit 391741f): on build 1.2's placed top its routed result read +6.3 ps at the ECO's input (TNS 0). Its
-  ECO's view then read -33.2 ps after hold repair to 10 ps (the hold cells took about 40 ps of setup), and its
-  route was killed when the machine ran out of memory; no whole run of it exists yet.
-- Flat timing: setup -38.1 ps at SS (the same paths); hold -10.5 ps at FF in every mode, from
-  `u_lane1/u_mbist/mbist_fail[0]` (clocked at 521.2 ps) into `column[1].u_status_pipe/stage[0][6]` (616.0 ps),
-  a lane output that the ECO repaired against the lane's view with the boundary corrections, which left this
-  pin 10.5 ps short of flat timing.
-- Skew across levels at SS: 100.3 ps against 100 ps, between `column[2].queue[0]`'s registers (879.3 ps) and
-  lane 4's exponential unit (779.0 ps); the tree target rose from 850.1 ps (build 1.1) to 868.6 ps, while the
-  lanes' registers stayed where their pins put them.
-- Top IR: sign-off's figure (VDD 3.248%, VSS 2.939%) is set by the command's point load at each lane strap's
-  middle (a `tool:` row; the same figures on builds 1.1 and 1.2 and on release 1.0's top with signoff 1.6d).
-  The spread-load stand-in now misses on VDD: 1.874% against 1.6% at `clkbuf_leaf_60_channel_2_root_clk`
-  (401.3, 121.5) um, a leaf buffer of channel 2's tree in the 12 um channel between lanes 1 and 2 (1.309% in
-  build 1.1, at tree delay cells at the mouth of channel 1). The IR sum at 1.25 times passes (2.788%, 1.829%).
-- Top clock insertion: the tree target is 868.6 ps at SS, 97% of the period. Every path between register
-  groups pays the 5% derates on nearly all of it, which is what the setup miss above is made of.
+- Top port skew: 49.4 ps at SS against 44.65 ps (50.0 ps at TT, 49.2 ps at FF), 32 of 550 port registers over.
+  The earliest are column 3's merge output registers, in the east port group behind the module's main gate copy
+  `column[3].u_merge/u_main_gate/u_icg_635` (16 registers, 801.3 ps against the mean 850.7 ps at SS). The tree
+  step's own estimate put every register within 40 ps of its 862.4 ps target; build 1.2, whose tree grouped
+  sinks by location, read 32.5 ps. The same registers set the flat skew miss below. Not yet traced further.
+- Skew across levels, flat: 100.2 ps at SS and 107.5 ps at FF against 100 ps, between those registers
+  (earliest) and `column[2].queue[0]` (SS) or `column[0].u_merge` (FF). With the lanes' clock pin wires now in
+  the flat timing (record *Lane boundary, view against flat*, *Parasitics across the lane pins*), build 1.2
+  read 98.9 ps at SS.
+- Flat timing in `scan_shift`: hold -4.4 ps at FF on 5 output ports `apb_prdata[*]` from `u_apb/prdata`. Their
+  output delay counts from the mean clock arrival of the registers that a session sees: all 34,173 in flat
+  timing, the top's own in the top's sign-off, which passes these paths. Every other mode and corner passes
+  flat (setup +1.5 ps, hold +1.8 ps or more).
+- Top IR: sign-off's figure (VDD 3.248%, VSS 2.940%) is set by the command's point load at each lane strap's
+  middle (a `tool:` row; tried again with signoff 1.6d on build 1.3, the same injection in `ir/VDD.current.csv`).
+  The spread-load stand-in passes (VDD 0.921%, VSS 0.893%), and so does the IR sum at 1.25 times (1.597%,
+  1.711%).
+- Top clock insertion: the tree target is 862.4 ps at SS, 97% of the period, so every path between register
+  groups pays the 5% derates on nearly all of it.
+- Build 1.3 is not one `make signoff` from a clean checkout: its lane and the top's synthesis came from earlier
+  runs of the same files, and the tail of its ECO ran by hand (see the status above).
 - The fakeram views are typical only, so every timing and power figure is an estimate.
