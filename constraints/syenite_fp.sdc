@@ -42,15 +42,35 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # MODE SELECTS
 # The flow leaves the selects free, so that shift paths get hold repair with the functional tree.
 # In sign-off test_mode steers the muxes u_clk_mux and u_pclk_mux, so each mode sees only its own clocks.
+# scan_en is held at 0 outside the test modes. In them it changes between shift and capture in every
+# pattern, so it stays free there and is timed as an input against scan_clk (TEST MODES below).
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set selects [dict create \
     func         {0 0 0} \
-    scan_shift   {1 1 0} \
-    scan_capture {1 0 0} \
+    scan_shift   {1 - 0} \
+    scan_capture {1 - 0} \
     mbist        {0 0 1}]
   foreach port {test_mode scan_en mbist_mode} value [dict get $selects $mode] {
-    # Static select, held for the whole mode.
+    if {$value eq "-"} {
+      continue
+    }
+    # Select held for the whole mode.
     set_case_analysis $value [get_ports $port]
+  }
+  # An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so a constant scan_en would leave every
+  # register behind a clock gate untimed in shift. The shift value goes on the scan flops' SE pins instead,
+  # which are timed on their SI inputs, and the gates' SE pins take scan_en as data, open in shift.
+  if {$mode eq "scan_shift"} {
+    set scan_selects {}
+    foreach pin [get_pins -quiet -hierarchical */SE] {
+      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend scan_selects $pin
+      }
+    }
+    # Shift on every scan flop, held for the whole mode. A netlist before scan insertion has none.
+    if {[llength $scan_selects] > 0} {
+      set_case_analysis 1 $scan_selects
+    }
   }
 } else {
   # test_mode steers both clock roots, so the flow holds it at 0 and leaves only scan_en and mbist_mode free.
@@ -76,11 +96,12 @@ set_max_transition 320 [current_design]
 source /opt/signoff/sdc.tcl
 
 # TEST MODES
-# Every port except the clocks and the selects is timed against scan_clk with 4.0 ns outside.
+# Every port except the clocks, test_mode and mbist_mode is timed against scan_clk with 4.0 ns outside,
+# scan_en too, whose change from shift to capture and back must settle at every SE pin before the next edge.
 if {$test_mode} {
   set outside [at_mean_arrival scan_clk]
   set inputs [get_ports {rst_n presetn ray_valid ray_data[*] tile_valid tile_addr[*] tile_data[*] scan_in[*]
-    apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+    scan_en apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
   set_input_delay {*}$outside -max 4000 $inputs
   set_input_delay {*}$outside -min $input_hold $inputs
   set_output_delay {*}$outside -max 4000 [all_outputs]

@@ -60,13 +60,15 @@ own-flat-timing-case: | $(OWN)/cases
 
 # LANE BOUNDARY
 # The paths across the lane pins, timed with the lane's Liberty view of the corner as the top's flow times
-# them, and flat, each in a session of its own. The view session of a corner follows the flat one, whose
-# slacks set the corrections that it writes for the top's ECO. The table of a mode fails unless both timings
-# time every pin group.
+# them, and flat, each in a session of its own, for setup and hold at both corners. The view session of a
+# corner follows the flat one, whose slacks set the corrections that it writes for the top's ECO. The table of
+# a mode and corner fails unless both timings time every pin group.
 BOUNDARY_MODES ?= func
+BOUNDARY_CORNERS = slow fast
 LANE_VIEW_slow ?= $(LANE_RESULTS)/fp_lane_slow.lib
 LANE_VIEW_fast ?= $(LANE_RESULTS)/fp_lane_fast.lib
-BOUNDARY_VIEW_LOGS = $(foreach mode,$(BOUNDARY_MODES),$(OWN)/boundary/$(mode).slow.view.log $(OWN)/boundary/$(mode).fast.view.log)
+BOUNDARY_VIEW_LOGS = $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),\
+  $(OWN)/boundary/$(mode).$(corner).view.log))
 
 $(OWN)/boundary:
 	mkdir -p $@
@@ -76,18 +78,19 @@ boundary_session = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIB_FILES="$(LIBS_$(2
   FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(SPEF_$(2)).spef FLAT_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(SPEF_$(2)).spef \
   BOUNDARY_OUT=$(3) $(4) sta -no_init -threads 1 -exit scripts/boundary_paths.tcl
 
-boundary_table = tclsh scripts/boundary_table.tcl $(1) $(2).slow.view.paths $(2).slow.flat.paths \
-  $(2).slow.view.corrected.paths $(2).fast.view.paths $(2).fast.flat.paths $(2).fast.view.corrected.paths
+# $(1) table, $(2) the sessions' prefix of one mode and corner, $(3) the corner
+boundary_table = tclsh scripts/boundary_table.tcl $(1) $(3) $(2).view.setup.paths $(2).flat.setup.paths \
+  $(2).view.setup.corrected.paths $(2).view.hold.paths $(2).flat.hold.paths $(2).view.hold.corrected.paths
 
 $(OWN)/boundary/%.flat.log: FORCE | $(OWN)/boundary
-	rm -f $(OWN)/boundary/$*.flat.paths
+	rm -f $(OWN)/boundary/$*.flat.*.paths
 	$(call boundary_session,$(basename $*),$(subst .,,$(suffix $*)),$(OWN)/boundary/$*.flat) > $@ 2>&1; \
 	  echo "exit $$?" >> $@
 
 $(OWN)/boundary/%.view.log: $(OWN)/boundary/%.flat.log
-	rm -f $(OWN)/boundary/$*.view.paths $(OWN)/boundary/$*.view.corrected.paths $(OWN)/boundary/$*.view.correction.tcl
+	rm -f $(OWN)/boundary/$*.view.*.paths $(OWN)/boundary/$*.view.correction.tcl
 	$(call boundary_session,$(basename $*),$(subst .,,$(suffix $*)),$(OWN)/boundary/$*.view,\
-	  FLAT_LANE_VIEW=$(LANE_VIEW_$(subst .,,$(suffix $*))) BOUNDARY_FLAT=$(OWN)/boundary/$*.flat.paths) > $@ 2>&1; \
+	  FLAT_LANE_VIEW=$(LANE_VIEW_$(subst .,,$(suffix $*))) BOUNDARY_FLAT=$(OWN)/boundary/$*.flat) > $@ 2>&1; \
 	  echo "exit $$?" >> $@
 
 own-boundary: $(BOUNDARY_VIEW_LOGS:.view.log=.flat.log) $(BOUNDARY_VIEW_LOGS)
@@ -95,21 +98,23 @@ own-boundary: $(BOUNDARY_VIEW_LOGS:.view.log=.flat.log) $(BOUNDARY_VIEW_LOGS)
 	for log in $^; do \
 	  tail -n 1 $$log | grep -qx 'exit 0' || { echo "$$log: session failed"; status=1; }; \
 	done; \
-	$(foreach mode,$(BOUNDARY_MODES),$(call boundary_table,$(OWN)/boundary/$(mode).table,$(OWN)/boundary/$(mode)) \
-	  || status=1;) \
+	$(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),\
+	  $(call boundary_table,$(OWN)/boundary/$(mode).$(corner).table,$(OWN)/boundary/$(mode).$(corner),$(corner)) \
+	  || status=1;)) \
 	exit $$status
 
-# The functional table with a fast view whose res_data pins lost their arcs must fail on that group alone.
-# It takes the flat paths and the slow view of the good run.
+# The functional fast table with a fast view whose res_data pins lost their arcs must fail on that group alone.
+# It takes the flat paths of the good run.
 own-boundary-case: own-boundary | $(OWN)/cases
 	tclsh tests/cases/boundary_bad.tcl $(LANE_VIEW_fast) $(OWN)/cases/boundary_bad.lib res_data
 	$(call boundary_session,func,fast,$(OWN)/cases/boundary_bad.fast.view,FLAT_LANE_VIEW=$(OWN)/cases/boundary_bad.lib \
-	  BOUNDARY_FLAT=$(OWN)/boundary/func.fast.flat.paths) > $(OWN)/cases/boundary_bad.fast.view.log 2>&1
-	! tclsh scripts/boundary_table.tcl $(OWN)/cases/boundary_bad.table \
-	  $(OWN)/boundary/func.slow.view.paths $(OWN)/boundary/func.slow.flat.paths \
-	  $(OWN)/boundary/func.slow.view.corrected.paths $(OWN)/cases/boundary_bad.fast.view.paths \
-	  $(OWN)/boundary/func.fast.flat.paths $(OWN)/cases/boundary_bad.fast.view.corrected.paths > $(OWN)/cases/boundary_bad.log
-	grep -x 'BOUNDARY FAIL .* untimed=res_data/hold/view' $(OWN)/cases/boundary_bad.log
+	  BOUNDARY_FLAT=$(OWN)/boundary/func.fast.flat) > $(OWN)/cases/boundary_bad.fast.view.log 2>&1
+	! tclsh scripts/boundary_table.tcl $(OWN)/cases/boundary_bad.table fast \
+	  $(OWN)/cases/boundary_bad.fast.view.setup.paths $(OWN)/boundary/func.fast.flat.setup.paths \
+	  $(OWN)/cases/boundary_bad.fast.view.setup.corrected.paths $(OWN)/cases/boundary_bad.fast.view.hold.paths \
+	  $(OWN)/boundary/func.fast.flat.hold.paths $(OWN)/cases/boundary_bad.fast.view.hold.corrected.paths \
+	  > $(OWN)/cases/boundary_bad.log
+	grep -x 'BOUNDARY FAIL .* untimed=res_data/hold/view,res_data/setup/view' $(OWN)/cases/boundary_bad.log
 
 # SKEW
 # The lane alone against 80 ps, and all registers of both levels, flat, against 100 ps

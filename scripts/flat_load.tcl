@@ -74,24 +74,6 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, which leaves every register behind a clock
-# gate untimed in shift. The shift value therefore goes on the other SE pins, and the gates' SE pins stay
-# free, so they are timed as open, which they are in shift.
-if {$mode eq "scan_shift"} {
-  set selects {}
-  set gates 0
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      incr gates
-    } else {
-      lappend selects $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $selects
-  puts "scan_en held at 1 on [llength $selects] SE pins, and free on $gates clock gates"
-}
-
 # The SDC's loads on the top's ports came after its parasitics, so the top's nets are annotated again.
 # OpenSTA does not join the top's and a lane's network of a net at the lane's pin, and leaves such a net's
 # driver with pin loads only, so every net across a lane boundary is read once more as one network, joined by

@@ -30,7 +30,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 1
 
 # SLACK
-# Setup is judged at the slow corner and hold at the fast one, each against zero.
+# Setup and hold are judged at both corners, each against zero.
 proc slack {side} {
   set worst [worst_slack -$side]
   if {$worst > 1e20} {
@@ -39,24 +39,16 @@ proc slack {side} {
   return [list $worst [total_negative_slack -$side]]
 }
 
-switch $corner {
-  slow {
-    set check setup
-    lassign [slack max] wns tns
-  }
-  fast {
-    set check hold
-    lassign [slack min] wns tns
-  }
-  default {
-    error "FLAT_CORNER is $corner, not slow or fast"
-  }
+if {$corner ni {slow fast}} {
+  error "FLAT_CORNER is $corner, not slow or fast"
 }
+lassign [slack max] setup_wns setup_tns
+lassign [slack min] hold_wns hold_tns
 
-set verdict [expr {$wns >= 0 && [llength $unclocked] == 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$setup_wns >= 0 && $hold_wns >= 0 && [llength $unclocked] == 0 ? "PASS" : "FAIL"}]
 set note [expr {$ideal_wires ? " ideal_wires" : ""}]
-puts [format "FLAT_TIMING %s mode=%s corner=%s %s_wns_ps=%.1f %s_tns_ps=%.1f unclocked_registers=%d%s" \
-  $verdict $mode $corner $check $wns $check $tns [llength $unclocked] $note]
+puts [format "FLAT_TIMING %s mode=%s corner=%s setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wns_ps=%.1f hold_tns_ps=%.1f\
+  unclocked_registers=%d%s" $verdict $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $unclocked] $note]
 if {$verdict ne "PASS"} {
   exit 1
 }

@@ -53,7 +53,7 @@ reason = "the flow swaps every flop for a mux-D scan flop and stitches the chain
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en", "mbist_mode"]
+from = ["test_mode", "mbist_mode"]
 reason = "mode selects, changed only while both resets are asserted"
 
 [[allow]]

@@ -96,7 +96,7 @@ reason = "scan data is read only while scan_en is high, and in these modes scan_
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en", "mbist_mode"]
+from = ["test_mode", "mbist_mode"]
 reason = "mode selects, changed only while both resets are asserted"
 
 [[allow]]

@@ -26,7 +26,7 @@ source $::env(FLOW_SCRIPTS)/eco_func_view.tcl
 # The lanes' views and the flat timing of both levels disagree at the lane pins, so that hold repaired on the
 # views alone misses flat hold or costs setup. Each file sets the check or clock-to-output arc of every lane
 # pin at one corner so that the view's slack there follows the flat one, as scripts/boundary_paths.tcl
-# measured both on this database. Hold is corrected at fast and setup at slow.
+# measured both on this database. Setup and hold are corrected at both corners.
 foreach correction $::env(ECO_BOUNDARY_CORRECTIONS) {
   source $correction
 }

@@ -25,7 +25,7 @@ close $stream
 # Port paths start at the ports that take the test modes' input delays, register paths at the registers and
 # lanes.
 proc report_scan_hold {stage} {
-  set ports [get_ports {rst_n presetn apb_* ray_* tile_* scan_in*} -filter "direction == input"]
+  set ports [get_ports {rst_n presetn apb_* ray_* tile_* scan_in* scan_en} -filter "direction == input"]
   set registers [concat [all_registers] [get_cells u_lane*]]
   foreach corner {slow fast} {
     foreach group {ports registers} from [list $ports $registers] {

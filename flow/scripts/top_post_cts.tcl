@@ -410,9 +410,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Sign-off holds the mode selects by case analysis in every mode, so it never times them as data. Here they
-# would bind setup at the top's SE pins and at the lanes' select pins, whose views ask for them about 300 ps
-# after the lane's pin clock, so the flow stops timing them once the tree is built.
+# Sign-off holds test_mode and mbist_mode by case analysis in every mode, and scan_en outside the test modes,
+# where it is timed against scan_clk of 10 ns with 4.0 ns outside. Timed here against clk, they would bind
+# setup at the top's SE pins and at the lanes' select pins, whose views ask for them about 300 ps after the
+# lane's pin clock, so the flow stops timing them once the tree is built.
 set_false_path -from [get_ports {test_mode scan_en mbist_mode}]
 
 # The resets land only on their synchronizers' first stages, which sign-off treats as asynchronous crossings.

@@ -159,19 +159,19 @@ carry both levels' wire when joined).
 `make signoff` rebuilds both levels from a clean checkout to GDS (the lane with its ECO stage), runs the
 whole `signoff run` of each level, the IR runs of both levels without their hot-spot fixes (`make
 lane-grid-before`, `make top-grid-before`, `make own-ir-spread-before`), and the project's own checks
-with their failing cases (`flow/own_checks.mk`): flat timing of the whole hierarchy in sta in every mode at
-both corners (each net across a lane pin read as one network joined from both levels' extractions by
+with their failing cases (`flow/own_checks.mk`): flat timing of the whole hierarchy in sta, setup and hold in
+every mode at both corners (each net across a lane pin read as one network joined from both levels' extractions by
 `scripts/spef_stitch.py`, since OpenSTA leaves such a net's driver with pin loads only; a session fails on any
 partially annotated driver), skew per lane and across levels, lane utilization, SLVT share, clock-buffer density, IR of both
 levels per rail at 1.25 times, the top's IR with each lane's power spread over its supply straps (a stand-in
 for the sign-off IR figure, see above), the scan flush of every chain of both levels, the clock domain of
 each of the top's chains, and the paths across the lane pins timed with the lanes' Liberty views and flat, side
-by side. It also writes the hand-off views of both levels and their pin orders (`make views`, listed in the
+by side, for setup and hold at both corners. It also writes the hand-off views of both levels and their pin orders (`make views`, listed in the
 integration notes). It takes several hours and runs outside CI. The top's ECO stage runs the lane boundary
 check on the routed top first in `func`, `scan_shift` and `scan_capture`, and each of its sessions times the
-lane pins with the corrections that it writes for its mode (record *Lane boundary, view against flat*), and
-it repairs hold to 10 ps in every mode with each input held 10 ps before its budget (the SDC's *ECO hold at
-input ports*), with each delay cell sized to its path's miss and stepped down where it then misses setup
+lane pins with the corrections that it writes for its mode, for setup and hold at SS and at FF (record *Lane
+boundary, view against flat*), and
+it repairs hold to 10 ps in every mode with each input held 10 ps before its budget (the SDC's *ECO margins at the ports*), with each delay cell sized to its path's miss and stepped down where it then misses setup
 (record *syenite_fp ECO stage and whole run*, *Delay cells sized to the miss*). Its
 routed result is then extracted once more, and every input over 288 ps of slew there, lane pins and output
 ports included, gets buffers along its routed wire before a last incremental route (record *Slew on extracted
