@@ -194,19 +194,21 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.12 GHz) and ``pclk`` (100 MHz) are asynchronous, and ``scan_clk`` (100 MHz) replaces both when
-``test_mode`` is 1. Each clock is defined on its port. The block's own tree aims to balance ``clk`` to within
-100 ps across both levels (85.4 ps at SS and 86.7 ps at FF in build 1.6). Its insertion delay from the ``clk``
-pin is 851 ps at SS and 573 ps at FF (mean arrival at the top's port registers in the top's whole run of build
-1.6; sign-off's clock latency there, over all the top's registers, is 865 ps at SS; 851 ps and 572 ps in build
-1.3, 842 ps and 562 ps in build 1.2, 899 ps and 604 ps in release 1.0), set by the path to the
-farthest lanes (the specification, Clock distribution), and is reported in the timing views.
+``test_mode`` is 1. ``clk`` must run at least as fast as ``pclk``. Each clock is defined on its port. The block's
+own tree aims to balance ``clk`` to within 100 ps across both levels (85.4 ps at SS and 86.7 ps at FF in build
+1.6). Its insertion delay from the ``clk`` pin is 851 ps at SS and 573 ps at FF (mean arrival at the top's port
+registers in the top's whole run of build 1.6; sign-off's clock latency there, over all the top's registers, is
+865 ps at SS; 851 ps and 572 ps in build 1.3, 842 ps and 562 ps in build 1.2, 899 ps and 604 ps in release 1.0),
+set by the path to the farthest lanes (the specification, Clock distribution), and is reported in the timing
+views.
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, synchronized inside. ``rst_n`` must stay low for at least
 96 ``clk`` cycles with ``clk`` running, and ``presetn`` for at least 4 ``pclk`` cycles with ``pclk`` running.
 When ``test_mode`` is 1 both bypass their synchronizers, so the tester must drive them in step with
 ``scan_clk``.
-The mode inputs ``test_mode``, ``scan_en`` and ``mbist_mode`` are static and change only while both resets
-are asserted.
+The mode inputs ``test_mode`` and ``mbist_mode`` are static and change only while both resets are asserted.
+``scan_en`` is held at 0 in the functional and MBIST modes. In the test modes it changes between shift and
+capture in every pattern and is timed with the test-mode budget in the table below.
 
 Timing budgets
 --------------
@@ -229,21 +231,22 @@ Timing budgets
    * - ``apb_*``
      - 4.5 ns
      - Against ``pclk``
-   * - ``scan_*``
+   * - Every port except the clocks, ``test_mode`` and ``mbist_mode``, while ``test_mode`` is 1
      - 4.0 ns
-     - Against ``scan_clk`` in ``scan_shift``
+     - Input and output delay against ``scan_clk``. This includes ``scan_en``, ``scan_in`` and ``scan_out``
 
-Budgets count from the mean clock arrival at the block's registers. Ports are timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
+Budgets count from the mean clock arrival at the block's registers, and every input has a hold budget of
+0 ns from the same point. Ports are timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 
 Test
 ----
 
 Full scan uses mux-D flops in 38 chains. Chain i below 32 belongs to lane i/4, and chains 32 to 37 are the
 top's own. No chain exceeds 1,500 flops, and no chain crosses a clock domain, so no lockup latches are
-needed. In ``mbist`` mode each lane runs March C- on its nine macros when ``MBIST_CONTROL`` is written. The
-run takes about 2,600 ``clk`` cycles, and ``MBIST_DONE`` and ``MBIST_FAIL0`` to ``MBIST_FAIL2`` give the
-outcome. MBIST leaves every macro word at 0, so tiles and tables must be loaded again afterwards.
+needed. In ``mbist`` mode each lane runs March C- on its nine macros when ``MBIST_CONTROL`` is written.
+``MBIST_DONE`` reads 1 in every lane's bit within 2,600 ``clk`` cycles after the ``MBIST_CONTROL`` write
+completes, and ``MBIST_FAIL0`` to ``MBIST_FAIL2`` then give the outcome. MBIST leaves every macro word at 0,
+so tiles and tables must be loaded again afterwards.
 
 Power
 -----

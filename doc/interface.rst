@@ -101,11 +101,16 @@ Top-level ports
      - 1, 1
      - ``pclk``
      - APB completion and error
-   * - ``test_mode``, ``scan_en``, ``mbist_mode``
+   * - ``test_mode``, ``mbist_mode``
      - in
      - 1 each
      - static
      - Mode selects (table *Modes*)
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan enable (table *Modes*)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 38, 38
@@ -145,8 +150,13 @@ Modes
      - 1
      - ``clk``, ``pclk``
 
-The mode inputs change only while both resets are asserted. In ``mbist`` mode the ray and tile ports never
-accept (``ray_ready`` and ``tile_ready`` stay 0), and the APB registers work as in ``func``.
+``test_mode`` and ``mbist_mode`` change only while both resets are asserted. In ``mbist`` mode the ray and
+tile ports never accept (``ray_ready`` and ``tile_ready`` stay 0), and the APB registers work as in ``func``.
+
+``scan_en`` changes between shift and capture in every scan pattern. With ``test_mode`` at 1 it is a
+synchronous input on ``scan_clk`` and has the port budget of the other test-mode inputs (integration notes,
+*Timing budgets*). Each change must settle at every SE pin before the capture edge and before the first shift
+edge after it. In ``func`` and ``mbist`` it must be held at 0.
 
 Ray descriptor
 --------------
@@ -262,7 +272,8 @@ Result
    * - 124:113
      - ``sequence``
      - unsigned
-     - Per-lane count of rays accepted for that lane, modulo 4096, starting at 0 after reset
+     - Per-lane count of rays accepted for that lane, modulo 4096. The first ray accepted for a lane after
+       reset gets 0
    * - 112:111
      - ``status``
      - code
@@ -330,8 +341,10 @@ Each case below is checked by the testbench against the reference model.
    * - Results of different lanes ready together
      - Merged round robin column by column. The order between lanes is free, and no result is lost or repeated
    * - Rays or writes for a full lane
-     - Wait in the top. Each lane has an in-order queue of 4 entries. When it is full, traffic for lanes further
-       east waits behind the stalled entry
+     - Wait in the top. Each lane has an in-order queue of 4 entries. When it is full, the entry for that lane
+       stalls in its column's spine stage. Later traffic for any lane waits behind a stalled entry once it
+       reaches one, and only traffic that leaves the spine before that goes on. The input ports stall once the
+       spine is full
    * - APB access to a core register while another is in flight
      - Not possible: APB has one access at a time
 
@@ -341,8 +354,9 @@ Throughput and latency
 ----------------------
 
 With ``EXP_LANES`` = 1 a lane returns one result per 32 cycles at saturation. A ray sent into an idle block
-reaches ``res_valid`` at most 80 cycles after it was accepted at ``ray_valid`` and ``ray_ready``, for every
-lane. The bench reports these as ``result_interval_cycles`` and ``ray_latency_cycles``.
+reaches ``res_valid`` at most 80 cycles (64 with ``EXP_LANES`` = 2) after it was accepted at ``ray_valid`` and
+``ray_ready``, for every lane. The bench reports these as ``result_interval_cycles`` and
+``ray_latency_cycles``.
 
 A table high half waits for the last table read of the rays ahead of it in its lane, and the rays behind it
 wait for the write, so the next ray starts stepping only after the ray ahead has made its last table read.
@@ -353,8 +367,9 @@ APB registers
 -------------
 
 All registers are 32 bits. Bits not listed read 0 and ignore writes. An address not listed completes with
-``apb_pslverr`` = 1 and no effect. Every access takes at least one wait state. Core registers are reached
-through a request and acknowledge handshake and take about 8 ``pclk`` cycles.
+``apb_pslverr`` = 1 and no effect. A write to a read-only register completes without ``apb_pslverr`` and has
+no effect. Every access takes at least one wait state. Core registers are reached through a request and
+acknowledge handshake and take 6 or 7 ``pclk`` cycles, setup phase included, at the rated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +398,8 @@ through a request and acknowledge handshake and take about 8 ``pclk`` cycles.
      - WO
      - ``clk``
      -
-     - Writing any value clears the five counters. Reads 0
+     - Writing any value clears the five counters. An event in the cycle in which the clear takes effect may
+       or may not be counted. Reads 0
    * - 0x00C
      - ``MBIST_CONTROL``
      - WO
@@ -462,17 +478,24 @@ Resets
      - The longer of the two
      - Everything above
 
-While ``rst_n`` is low, and for up to 8 ``clk`` cycles after it rises, ``ray_ready`` and ``tile_ready`` are 0,
-``res_valid`` is 0 and no result is sent. The first transfer offered after that is accepted as soon as ready
-is 1. No port accepts a transfer while the logic behind it is in reset.
+From the fourth rising edge of ``clk`` after ``rst_n`` falls until up to 8 ``clk`` cycles after it rises,
+``ray_ready`` and ``tile_ready`` are 0, and from the sixth edge after the fall over the same time ``res_valid``
+is 0 and no result is sent. Because the reset is synchronized, ready can still be 1 at the first three edges
+after the fall and ``res_valid`` at the first five, and the results sent at those edges are correct. The first
+transfer offered after the rise is accepted as soon as ready is 1. No port accepts a transfer while the logic
+behind it is in reset.
+
+A ray accepted after ``rst_n`` falls returns no result. A tile write accepted after it falls, or in flight
+when it falls, may or may not take effect.
 
 With ``test_mode`` at 1 both resets bypass their synchronizers and act at the next rising edge of
 ``scan_clk``, and the minimum lengths above count ``scan_clk`` cycles. In scan capture ``ray_ready`` and
 ``tile_ready`` are 1 from the third rising edge of ``scan_clk`` after ``rst_n`` rises, and the APB registers
 work as in ``func``. The macros are held idle in test mode, so a result there is undefined.
 
-While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access that starts
-after ``presetn`` rises completes normally.
+From the third rising edge of ``pclk`` after ``presetn`` falls, and for as long as it stays low,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access that starts after ``presetn`` rises
+completes normally. A core-register write cut by ``presetn`` may or may not take effect.
 
 The ``pclk`` side holds a synchronized copy of the core reset, the core-in-reset flag. An access to a core
 register that starts while the flag is set, or is waiting for the core when it sets, completes with
@@ -480,6 +503,8 @@ register that starts while the flag is set, or is waiting for the core when it s
 3 ``pclk`` cycles after it rises, so an access that starts 4 or more ``pclk`` cycles after ``rst_n`` rises
 succeeds. The core side executes a request only after it has seen the request low since its own reset, so a
 request that was raised before a core reset never executes after it.
+
+``clk`` must run at least as fast as ``pclk``, and ``pclk`` may stop only between APB transfers.
 
 ``fp_lane`` ports
 -----------------

@@ -164,31 +164,34 @@ saturation a lane returns one result per max(``planes``, 32 / ``EXP_LANES``) cyc
 Latency budget
 ~~~~~~~~~~~~~~
 
-A ray may take 80 cycles from the top's input register to its result register without contention
-(``EXP_LANES`` = 1). The top takes 7 of them for every column: its input register is the first spine stage,
+A ray may take 80 cycles (64 with ``EXP_LANES`` = 2) from the top's input register to its result register
+without contention. The top takes 7 of them for every column: its input register is the first spine stage,
 a ray for column c passes c more spine stages and one queue cycle, and its result passes one grant cycle and
-4 - c merge stages, the last of which is the output register. That leaves 73 for the lane, which needs 70.
+4 - c merge stages, the last of which is the output register. That leaves 73 for the lane, which needs 70
+with ``EXP_LANES`` = 1. With ``EXP_LANES`` = 2 the exponential unit issues its samples in 16 cycles instead of
+32, so the lane needs 54 of the 57 left.
+
+The table counts cycles from the edge that loads the lane's ray input register to the edge that sets
+``res_valid``, one for each register stage that the ray passes after the input register.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane step, 16-plane ray
      - Cycles
-   * - Ray input register, queue bypassed when empty
-     - 1
-   * - Stepping, one plane a cycle
+   * - Stepping, one plane a cycle, with the queue bypassed when empty
      - 16
    * - Bank address register
      - 1
-   * - Macro access and word mux into the voxel register
+   * - Macro read, address taken at the macro's clock edge
+     - 1
+   * - Access and word mux into the voxel register
      - 1
    * - Partial products, eight-term sum, accumulate
      - 3
-   * - Last accumulate and final scale, two stages
+   * - Final scale, two stages, the second of which is the handoff register to the exponential unit
      - 2
-   * - Handoff register to the exponential unit
-     - 1
-   * - Exponential unit: 32 samples issued, then its pipeline depth
+   * - Exponential unit: 32 issue cycles, then 12 stages and the accumulate
      - 45
    * - Result buffer
      - 1
@@ -218,9 +221,11 @@ The minimum reset lengths of the interface note are derived from these paths. ``
 the ``pclk`` side (two ``pclk`` synchronizer stages, up to 30 ns), and a request that was waiting when the flag
 set must complete and drop (two more ``pclk`` cycles), before the core side leaves reset. That is 8 ``pclk``
 cycles in the worst phase, 80 ns or 90 ``clk`` cycles, rounded up to 96. The core side also ignores a request
-that has not been low since its reset, which keeps the rule safe if ``pclk`` stops. ``presetn`` needs its own
-two synchronizer stages plus two cycles to clear the access state, 4 ``pclk`` cycles. Both exceed the
-3-cycle depth of the lane reset tree and the clock gates' latch cycle.
+that has not been low since its reset, so a core reset while ``pclk`` is stopped between transfers is safe.
+If ``pclk`` stops during an access, before ``apb_pready``, the access can hang until ``presetn``, which is why
+the interface note lets ``pclk`` stop only between transfers. ``presetn`` needs its own two synchronizer
+stages plus two cycles to clear the access state, 4 ``pclk`` cycles. Both exceed the 3-cycle depth of the lane
+reset tree and the clock gates' latch cycle.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``. The stepper and
 interpolator, each exponential lane, the tile write holding register and the BIST controller are gated.
@@ -230,7 +235,8 @@ Timing
 
 Every register stage has the 893 ps period less 27 ps of setup uncertainty and 5% derate on cells and nets
 at SS, 0.63 V, 100 C. With about 50 ps of clock-to-output, 25 ps of setup and 20 ps of scan mux on each LVT
-flop, that leaves about 730 ps of logic a stage. Hold is signed off at FF with 8 ps of uncertainty. LVT is
+flop, that leaves about 730 ps of logic a stage. Setup and hold are signed off in every mode at both SS and
+FF, hold with 8 ps of uncertainty. LVT is
 the first Vt, so flops and clock buffers are LVT. SLVT is kept to critical paths and to at most 35% of the
 cells.
 
@@ -250,7 +256,8 @@ cells.
    * - Lane ports
      - 60% of the period outside the lane for inputs and outputs, 40% inside
    * - Top ports
-     - rays 360 ps, tiles 400 ps, results 450 ps, APB 4.5 ns, scan 4.0 ns in ``scan_shift``. ``ray_ready``
+     - rays 360 ps, tiles 400 ps, results 450 ps, APB 4.5 ns, and every port but the clocks, ``test_mode``
+       and ``mbist_mode`` 4.0 ns against ``scan_clk`` in the test modes. ``ray_ready``
        and ``tile_ready`` take their channel's input budget as output delay
 
 Ports are driven by ``BUFx4_ASAP7_75t_L`` and load 5 fF. Crossings between ``clk`` and ``pclk`` and the
@@ -258,8 +265,15 @@ asynchronous resets are bounded by one ``clk`` period (893 ps) with clock latenc
 check.
 
 Scan capture clocks both domains from ``scan_clk`` at once, so the ``pclk`` to ``clk`` synchronizer inputs
-become a same-clock path between two unbalanced trees. A capture mode (``test_mode`` 1, ``scan_en`` 0) is
-timed at both corners for that reason, and hold on those paths is repaired there.
+become a same-clock path between two unbalanced trees. A capture mode is timed for that reason, and hold on
+those paths is repaired there.
+
+In both test modes (``test_mode`` 1) ``scan_en`` is an input timed against ``scan_clk`` with 4.0 ns outside,
+as the other test-mode inputs are, so its change from shift to capture and back is checked at every SE pin
+against the next edge. ``scan_capture`` leaves it free everywhere. ``scan_shift`` holds the scan flops' SE
+pins at 1 and leaves the clock gates' SE pins on ``scan_en``, because OpenSTA passes no clock edge through an
+ICG whose SE is held at 1, which would leave every register behind a gate untimed in shift. Outside the test
+modes ``scan_en`` is held at 0.
 
 Clock skew is at most 80 ps over a lane's registers and 100 ps across the two levels, measured flat.
 
