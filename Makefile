@@ -139,7 +139,7 @@ TOP_ECO_CORRECTIONS = $(call mode_corrections,func)
 
 top-eco: top-final
 	signoff run signoff/syenite_fp.toml --only parasitics -j $(TOP_CORES) -D odb=$(TOP_RESULTS)/6_final.odb --out build/signoff/syenite_fp.eco_input
-	$(MAKE) -j4 own-boundary BOUNDARY_MODES='func scan_shift scan_capture' OWN=$(TOP_ECO_BOUNDARY) \
+	$(MAKE) -j6 own-boundary BOUNDARY_MODES='func scan_shift scan_capture' OWN=$(TOP_ECO_BOUNDARY) \
 	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
 	  TOP_SIGNOFF=build/signoff/syenite_fp.eco_input LANE_SIGNOFF=$(LANE_VIEWS_INPUT) \
 	  LANE_NETLIST=$(LANE_VIEWS_INPUT)/layout/final.v

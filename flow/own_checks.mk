@@ -52,11 +52,15 @@ own-flat-timing: $(FLAT_LOGS)
 	grep -h '^FLAT_TIMING' $^ || true
 	test $$(grep -l '^FLAT_TIMING PASS' $^ | wc -l) -eq $(words $^)
 
-# Every buffer of the top replaced by the slowest hold buffer must fail setup in the functional mode.
+# Every buffer of the top replaced by the slowest hold buffer must fail setup in the functional mode, and each
+# lane's clk pin driven through that buffer must fail hold at the slow corner.
 own-flat-timing-case: | $(OWN)/cases
 	sed -E 's/\bBUFx[0-9]+f?_ASAP7_75t_(L|SL|R)\b/HB4xp67_ASAP7_75t_\1/' $(TOP_NETLIST) > $(OWN)/cases/flat_timing_bad.v
 	! $(call flat_session,func,slow,$(OWN)/cases/flat_timing_bad.v,flat_timing) > $(OWN)/cases/flat_timing_bad.log 2>&1
 	grep '^FLAT_TIMING FAIL mode=func corner=slow' $(OWN)/cases/flat_timing_bad.log
+	python3 tests/cases/lane_clock_late.py $(TOP_NETLIST) $(OWN)/cases/flat_hold_bad.v
+	! $(call flat_session,func,slow,$(OWN)/cases/flat_hold_bad.v,flat_timing) > $(OWN)/cases/flat_hold_bad.log 2>&1
+	grep '^FLAT_TIMING FAIL mode=func corner=slow .* hold_wns_ps=-' $(OWN)/cases/flat_hold_bad.log
 
 # LANE BOUNDARY
 # The paths across the lane pins, timed with the lane's Liberty view of the corner as the top's flow times
