@@ -7,13 +7,13 @@ fp_lane,cell_area_um2,6372.82
 fp_lane,core_area_um2,26025.7
 fp_lane,die_area_um2,26277.8
 fp_lane,excepted_endpoints,0
-fp_lane,exceptions,1
+fp_lane,exceptions,2
 fp_lane,hold_slack_ns,0.004343
 fp_lane,period_ns,0.893
 fp_lane,power_mw,64.5506
 fp_lane,setup_slack_ns,0.001026
 fp_lane,synth_cells,46078
-fp_lane,timed_endpoints,30362
+fp_lane,timed_endpoints,33746
 fp_lane,wire_length_um,212782
 syenite_fp,bench_ray_latency_cycles,77
 syenite_fp,bench_result_interval_cycles,32
