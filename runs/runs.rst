@@ -695,6 +695,18 @@ tree is built, with the flow's 10 ps margin.
        checks on its files all pass: flat setup +4.6 ps, flat hold +3.6 ps, flat skew 85.4 / 86.7 ps, IR spread
        0.920% / 0.902%, IR sum 1.596% / 1.722%
      - 808.656 x 334.8 um
+   * - build 1.7: commits 6945eef to 25e09e6 (``scan_en`` timed in the test modes, gated registers timed in
+       ``scan_shift``, both checks at both corners in the flat and boundary checks), empty build folder, both
+       levels from synthesis (lane flow 6 threads, top 8); lane whole run
+     - whole run, SIGNOFF PASS (29 passed; record pass after its timed endpoints and exceptions were renewed)
+     - +1.03
+     - 0
+     - +4.34 (FF; +29.2 at SS, every mode)
+     - 0
+     - 0; DRC and LVS pass; the same layout figures as build 1.6; setup in the test modes +3,355 ps at SS (a
+       clock gate's SE from ``scan_en``); port skew 30.3 ps; 33,746 timed endpoints (30,362 under the old
+       constraints)
+     - 187.164 x 140.4 um, 51.99% used
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan
