@@ -710,4 +710,4 @@ tree is built, with the flow's 10 ps margin.
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan
-input crossing* and *Lane boundary, view against flat*.
+input crossing*, *Lane boundary, view against flat* and *Scan-mode timing and hold at SS across the lane pins*.

@@ -320,3 +320,63 @@ Not run
 
 ``mbist`` was not compared.
 The figures rest on the typical-only fakeram views and are estimates.
+
+Both corners, build 1.7
+-----------------------
+
+Until build 1.6 the check timed hold only at FF and setup only at SS, so the ECO corrected the views for hold
+at FF alone and nothing compared hold at SS across the lane pins. From build 1.7 each session times and
+corrects both checks at its corner, and a table is written for each mode and corner. ``make top-eco`` ran it
+on build 1.7's routed top before the ECO (``build/eco_boundary``), six sessions at a time; every table of
+``func``, ``scan_shift`` and ``scan_capture`` at both corners passed, with the corrected view never
+optimistic for hold (residual -21.5 to 0.0 ps at SS, -27.2 to 0.0 ps at FF).
+
+Worst hold slack in ps of each lane output group and of the main input groups in ``func``, view and flat,
+before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS view
+     - SS flat
+     - FF view
+     - FF flat
+   * - ``res_data`` (out)
+     - 53.6
+     - 39.9
+     - -17.5
+     - -26.6
+   * - ``res_valid`` (out)
+     - 99.0
+     - 81.9
+     - 33.4
+     - 22.9
+   * - ``mbist_fail`` (out)
+     - 68.2
+     - 53.7
+     - 23.0
+     - 15.3
+   * - ``ray_data`` (in)
+     - 140.5
+     - 120.0
+     - 58.0
+     - 46.8
+   * - ``tile_data`` (in)
+     - 149.6
+     - 131.1
+     - 58.5
+     - 48.1
+   * - ``scan_in`` (in)
+     - 30.7
+     - 35.9
+     - 17.0
+     - 18.3
+
+The lane views of this build are optimistic for hold at SS on every group but ``scan_in``, by up to 30.4 ps on
+the groups' worst paths (``mbist_start``), against up to 16.4 ps at FF, so SS is where the views' error is
+largest. Hold at
+SS has wide margins at the lane pins (the worst flat path 35.9 ps, at ``u_lane0/scan_in[0]``), so the views'
+error there hid no miss on this layout. In the test modes ``scan_en`` is a lane pin group too. Its view is 214
+ps pessimistic for hold in ``scan_shift``, since the view's arc covers every SE pin of the lane and flat
+timing in shift reaches only the clock gates' SE pins, and within 3.2 ps in ``scan_capture``.

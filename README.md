@@ -15,7 +15,16 @@ and the denser M6 straps of the hot-spot fix over the exponential lanes east of 
 written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the signed-off lane's `eco/6_final.odb`,
 with three added M5 pairs in each bank row's channels.*
 
-**Status: the lane is signed off; the top is not.** Release 1.0 (commit 0ad8be4, tag `release-1.0`) is the
+**Status: the lane is signed off; the top is not.** *Build 1.7* (2026-12-26, commits 6945eef to 3737e7c,
+from synthesis of both levels on an empty build folder) is the first build under constraints that time
+`scan_en` against `scan_clk` in the test modes and the registers behind clock gates in `scan_shift`, with the
+flat and boundary checks judging setup and hold at both corners. Its lane's whole run gives SIGNOFF PASS (29
+passed) with build 1.6's layout figures, hold +4.34 ps at FF and +29.2 ps at SS in every mode, setup +1.03 ps
+in `func` and `mbist` and +3,355 ps in the test modes, and port skew 30.3 ps. Its top was in its ECO stage
+when this was written, and the top's figures below are still build 1.6's, whose constraints left every
+register behind a clock gate untimed in `scan_shift` and never timed `scan_en`.
+
+Release 1.0 (commit 0ad8be4, tag `release-1.0`) is the
 last release. The figures below are those of *build 1.6* (2026-12-26): one `make signoff` on a clean clone of
 commit 379f44f with an empty build folder, from synthesis of both levels, with nothing taken from earlier
 runs (the lane's flow at 6 threads, the top's at 8, as the Makefile sets them). Its lane came out the same as build
