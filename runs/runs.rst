@@ -707,6 +707,18 @@ tree is built, with the flow's 10 ps margin.
        clock gate's SE from ``scan_en``); port skew 30.3 ps; 33,746 timed endpoints (30,362 under the old
        constraints)
      - 187.164 x 140.4 um, 51.99% used
+   * - same run, top floorplan to GDS, ECO stage (boundary check at SS and FF in three modes, 502 test-mode
+       delay cells) and whole run (``make top-signoff``, 8 threads)
+     - whole run, SIGNOFF OPEN (29 passed; IR open on its ``tool:`` rows only); record pass
+     - +10.7
+     - 0
+     - +3.6 (FF, test modes; +9.9 in ``func``; +14.2 at SS)
+     - 0
+     - 0 router violations, DRC and LVS pass; port skew 22.7 ps at SS, 29.7 ps at FF (``scan_clk`` 130.5 ps of
+       500); test-mode setup +4,850 ps; IR 3.247% VDD, 2.940% VSS; own checks on its extraction all pass: flat
+       setup +4.6 ps, flat hold +3.6 ps at FF and +7.2 ps at SS, flat skew 85.2 / 86.6 ps, IR spread 0.920% /
+       0.902%, IR sum 1.596% / 1.722%, and every failing case fails
+     - 808.656 x 334.8 um
 
 The records are *fp_lane placement*, *fp_lane clock tree*, *fp_lane routing and ECO*, *syenite_fp
 placement and clock tree*, *syenite_fp IR drop*, *syenite_fp ECO stage and whole run*, *syenite_fp scan

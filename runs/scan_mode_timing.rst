@@ -82,3 +82,42 @@ no endpoint under the margin::
 
    [INFO FLW-0991] scan_shift hold before at slow, registers: worst 14.2 ps, 0 endpoints below 0 ps.
    [INFO FLW-0991] scan_shift hold before at fast, registers: worst 10.0 ps, 0 endpoints below 0 ps.
+
+The top's whole run of build 1.7 then gave SIGNOFF OPEN with only the IR ``tool:`` rows open (29 passed),
+crossings included without the ``scan_en`` entry (13 items). Flat timing passed in all eight sessions::
+
+   FLAT_TIMING PASS mode=func corner=slow setup_wns_ps=4.6 setup_tns_ps=0.0 hold_wns_ps=14.2 ...
+   FLAT_TIMING PASS mode=scan_shift corner=slow setup_wns_ps=4833.6 setup_tns_ps=0.0 hold_wns_ps=7.2 ...
+   FLAT_TIMING PASS mode=scan_shift corner=fast setup_wns_ps=5166.5 setup_tns_ps=0.0 hold_wns_ps=3.6 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Build 1.6
+     - Build 1.7
+   * - Sign-off hold, SS, every mode
+     - not given
+     - +14.2 ps
+   * - Sign-off hold, FF, test modes and ``func``
+     - +3.6 and +9.9 ps
+     - +3.6 and +9.9 ps
+   * - Sign-off setup, test modes, SS
+     - not read
+     - +4,850 ps
+   * - Flat hold, SS, test modes and ``func``
+     - not judged
+     - +7.2 and +14.2 ps
+   * - Port skew, ``scan_clk``, FF
+     - not read
+     - 130.5 ps (limit 500), 7,315 port registers in ``scan_capture``
+   * - Timed endpoints
+     - 68,782
+     - 77,557
+
+The new failing case of flat timing, every lane's ``clk`` pin driven through an ``HB4xp67``, failed at SS as
+planned (hold -73.0 ps, setup -160.7 ps)::
+
+   FLAT_TIMING FAIL mode=func corner=slow setup_wns_ps=-160.7 setup_tns_ps=-46859.8 hold_wns_ps=-73.0 ...
+
+Not run on build 1.7: the hand-off views, the power-virus activity and its case and the pin order case.

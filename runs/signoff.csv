@@ -19,16 +19,16 @@ syenite_fp,bench_ray_latency_cycles,77
 syenite_fp,bench_result_interval_cycles,32
 syenite_fp,bench_virus_end_ns,19368.7
 syenite_fp,bench_virus_start_ns,19354.4
-syenite_fp,cell_area_um2,5195.42
+syenite_fp,cell_area_um2,5211.14
 syenite_fp,core_area_um2,269938
 syenite_fp,die_area_um2,270738
 syenite_fp,excepted_endpoints,486
 syenite_fp,exceptions,10
-syenite_fp,hold_slack_ns,0.003629
+syenite_fp,hold_slack_ns,0.003644
 syenite_fp,max_delays_ns,0.893
 syenite_fp,period_ns,0.893
 syenite_fp,power_mw,531.947
-syenite_fp,setup_slack_ns,0.010692
+syenite_fp,setup_slack_ns,0.010678
 syenite_fp,synth_cells,24039
 syenite_fp,timed_endpoints,77557
-syenite_fp,wire_length_um,645391
+syenite_fp,wire_length_um,645473

@@ -15,43 +15,38 @@ and the denser M6 straps of the hot-spot fix over the exponential lanes east of 
 written by `scripts/layout_picture.tcl` (with `LAYOUT_ROUTING=1`) from the signed-off lane's `eco/6_final.odb`,
 with three added M5 pairs in each bank row's channels.*
 
-**Status: the lane is signed off; the top is not.** *Build 1.7* (2026-12-26, commits 6945eef to 3737e7c,
-from synthesis of both levels on an empty build folder) is the first build under constraints that time
-`scan_en` against `scan_clk` in the test modes and the registers behind clock gates in `scan_shift`, with the
-flat and boundary checks judging setup and hold at both corners. Its lane's whole run gives SIGNOFF PASS (29
-passed) with build 1.6's layout figures, hold +4.34 ps at FF and +29.2 ps at SS in every mode, setup +1.03 ps
-in `func` and `mbist` and +3,355 ps in the test modes, and port skew 30.3 ps. Its top was in its ECO stage
-when this was written, and the top's figures below are still build 1.6's, whose constraints left every
-register behind a clock gate untimed in `scan_shift` and never timed `scan_en`.
+**Status: the lane is signed off; the top is not.** Release 1.0 (commit 0ad8be4, tag `release-1.0`) is the
+last release. The figures below are those of *build 1.7* (2026-12-26): commits 6945eef to 3737e7c on an empty
+build folder, from synthesis of both levels (the lane's flow at 6 threads, the top's at 8, as the Makefile
+sets them), run as `make -k -j3 lane-signoff top-signoff lane-grid-before top-grid-before`, the first stage of
+`make signoff`. It is the first build under constraints that time `scan_en` against `scan_clk` in the test
+modes and the registers behind clock gates in `scan_shift`, with the flat and boundary checks judging setup
+and hold at both corners (record *Scan-mode timing and hold at SS across the lane pins*). The own checks ran
+beside the top's whole run on sign-off's extraction of the same top database (`make -k -j3 own-checks ...
+OWN=build/own_early TOP_SIGNOFF=build/signoff/syenite_fp.own_input`), and the IR spread and sum on the whole
+run's power once it had ended. The rest of `make signoff`'s second stage (views, power-virus activity, pin
+order case) was not run on this build.
 
-Release 1.0 (commit 0ad8be4, tag `release-1.0`) is the
-last release. The figures below are those of *build 1.6* (2026-12-26): one `make signoff` on a clean clone of
-commit 379f44f with an empty build folder, from synthesis of both levels, with nothing taken from earlier
-runs (the lane's flow at 6 threads, the top's at 8, as the Makefile sets them). Its lane came out the same as build
-1.2's (the same sign-off figures to the last digit), and its top gave build 1.5's figures (build 1.5 is build 1.3's routed
-top through the ECO of commit 379f44f, record *syenite_fp ECO stage and whole run*). The own checks ran on
-that run's files beside it, as soon as the top's whole run had written its layout, extraction and power
-(`make -k -j3 own-checks OWN=build/own_early TOP_SIGNOFF=...` on a copy of those folders); `make signoff`'s
-own pass of the own checks, their failing cases, the views and the size table was still running when these
-figures were written, so its exit status is not given here.
-
-The lane's whole run gives SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable), with skew 52.6 ps at SS. The top's whole run gives **SIGNOFF OPEN**: only the IR `tool:` rows are open (28 checks passed).
-Port skew reads 23.1 ps at SS (29.7 ps at FF) against 44.65 ps; setup is met (+10.7 ps at SS) and hold
-in every mode and corner (+3.6 ps), with clock slew (44.8 ps at TT), DRC, LVS, routing and the record. Every own
-check passes on the same files: flat timing in every mode at both corners (setup +4.6 ps at SS in `func` and
-`mbist`, hold +4.3 ps in `func` and +3.6 ps in the scan modes at FF), skew 52.6 ps in a lane and 85.4 ps
-across levels at SS (86.7 ps at FF), lane utilization 51.99%, SLVT share 17.78% (lane) and 10.81% (top),
-clock-buffer density 2.70 (lane) and 2.77 (top) times the mean, IR of both levels at 1.25 times 1.596% (VDD)
-and 1.722% (VSS), the top's spread-load IR 0.920% and 0.902%, the scan flush of every chain, one clock
-domain a chain, and the lane boundary table in `func` (`make own-checks`, exit 0).
+The lane's whole run gives SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable): the layout is build 1.6's, with setup +1.03 ps at SS, hold +4.34 ps at FF and +29.2 ps at SS in
+every mode, and setup +3,355 ps in the test modes. The top's whole run gives **SIGNOFF OPEN**:
+only the IR `tool:` rows are open (29 checks passed). Setup is met (+10.7 ps at SS) and hold in every mode and
+corner (+3.6 ps at FF in the test modes, +9.9 ps in `func`, +14.2 ps at SS), port skew reads 22.7 ps at SS
+(29.7 ps at FF) against 44.65 ps, with clock slew (44.8 ps at TT), crossings, DRC, LVS, routing and the record.
+Every own check that ran passes on the same database: flat timing, setup and hold in every mode at both
+corners (setup +4.6 ps at SS in `func` and `mbist`; hold +4.3 ps in `func` and +3.6 ps in the test modes at
+FF, +14.2 ps and +7.2 ps at SS), skew 52.6 ps in a lane and 85.2 ps across levels at SS (86.6 ps at FF), lane
+utilization 51.99%, SLVT share 17.78% (lane) and 10.73% (top), clock-buffer density 2.70 (lane) and 2.77
+(top) times the mean, IR of both levels at 1.25 times 1.596% (VDD) and 1.722% (VSS), the top's spread-load
+IR 0.920% and 0.902%, the scan flush of every chain, one clock domain a chain, and the lane boundary tables in
+`func` at SS and FF, and every failing case fails on its bad input.
 
 The RTL is frozen (see *RTL freeze* in the specification). Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-Every figure comes from build 1.6: the lane's whole run (`make lane-signoff`, that is `signoff run
+Every figure comes from build 1.7: the lane's whole run (`make lane-signoff`, that is `signoff run
 signoff/fp_lane.toml -j 4`, build/signoff/fp_lane/report.json), the top's whole run (`make top-signoff`, that
 is `signoff run signoff/syenite_fp.toml -j 8`, build/signoff/syenite_fp/report.json), and the own checks on
 those runs' files.
@@ -62,20 +57,23 @@ those runs' files.
 | Ray latency, input to result register | 80 cycles | 77 | same run |
 | Lane cells at synthesis | 52,000 (1.5 times that in the netlist) | 46,078 | same run, size check |
 | Lane setup slack, SS, `func` and `mbist` | 0 | +1.03 ps | lane whole run |
-| Lane hold slack, every mode and corner | 0 | +4.34 ps | same run |
-| Lane slew, capacitance, port skew, clock slew | the limits | met (port skew 25.4 ps, clock slew 43.7 ps at TT) | same run |
+| Lane hold slack, every mode and corner | 0 | +4.34 ps at FF, +29.2 ps at SS | same run |
+| Lane setup slack, test modes | 0 | +3,355 ps at SS (`scan_en` to a clock gate's SE) | same run |
+| Lane slew, capacitance, port skew, clock slew | the limits | met (port skew 30.3 ps, clock slew 43.7 ps at TT) | same run |
 | Lane DRC, LVS, routing | clean | clean | same run |
 | Lane IR drop, workload power | 0.8% a rail | VDD 0.357%, VSS 0.476% | same run |
 | Lane power in the virus window | none | 64.55 mW | same run |
 | Lane utilization, routed | 52% within one point | 51.99% | `make own-utilization` |
-| SLVT share | at most 35% | lane 17.78%, top 10.81% of cells | `make own-slvt-share` |
+| SLVT share | at most 35% | lane 17.78%, top 10.73% of cells | `make own-slvt-share` |
 | Lane clock skew | 80 ps | 52.6 ps at SS, 41.8 ps at FF | `make own-skew`, lane part |
 | Clock-buffer density in 20 x 20 um windows | 3 times the mean | lane 2.70, top 2.77 | `make own-clock-buffer-density` |
 | Coverage of the RTL | 90% of lines and branches | lane 100% and 100%; top 100% and 100% | both whole runs |
 | Mutants | 85% of 30, 70% of 20 in control | lane 100% and 100%; top 100% and 100% | both whole runs |
 | Top setup, SS, `func` and `mbist` | 0 | +10.7 ps | top whole run |
-| Top hold, every mode and corner | 0 | +3.6 ps (at FF, `scan_shift` and `scan_capture`; +9.9 ps in `func`) | same run |
-| Top port skew, `clk` | 44.65 ps | 23.1 ps at SS, 26.3 ps at TT, 29.7 ps at FF (build 1.3: 49.4 ps at SS) | same run |
+| Top setup slack, test modes | 0 | +4,850 ps at SS | same run |
+| Top hold, every mode and corner | 0 | +3.6 ps (at FF, `scan_shift` and `scan_capture`; +9.9 ps in `func`); +14.2 ps at SS in every mode | same run |
+| Top port skew, `clk` | 44.65 ps | 22.7 ps at SS, 26.3 ps at TT, 29.7 ps at FF (build 1.3: 49.4 ps at SS) | same run |
+| Top port skew, `scan_clk` | 500 ps | 130.5 ps at FF, over the 7,315 registers that `scan_en` reaches in `scan_capture` | same run |
 | Top clock slew at TT | 60 ps | 44.8 ps | same run |
 | Top capacitance and slew | Liberty's limits; 320 ps, lane inputs and ports too | met | same run |
 | Top DRC, LVS, routing | clean | clean (router 0 violations, DRC deck 0, LVS with no short or open) | same run |
@@ -83,14 +81,15 @@ those runs' files.
 | Top IR drop, lanes' power spread over their straps | 1.6% a rail | VDD 0.920% at `clkbuf_3_0_0_channel_2_root_clk` (407.4, 135.0) um, VSS 0.902% at `clkbuf_2_3_0_west_ports_root_clk` (80.9, 155.3) um | `make own-ir-spread` |
 | IR of both levels at 1.25 times the virus power | 3% a rail | VDD 1.596%, VSS 1.722% (lane's sign-off figure plus the top's spread figure, each times 1.25) | `make own-ir-sum` |
 | Top power in the virus window | none | 531.9 mW | top whole run |
-| Skew across levels, flat | 100 ps | 85.4 ps at SS, 86.7 ps at FF (build 1.3: 100.2 and 107.5 ps) | `make own-skew`, flat part |
-| Flat timing of the whole hierarchy | 0 | setup +4.6 ps at SS in `func` and `mbist` (build 1.4: -4.4 ps at five ray and tile inputs); hold +4.3 ps at FF in `func` and `mbist`, +3.6 ps in `scan_shift` and `scan_capture` | `make own-flat-timing` |
+| Skew across levels, flat | 100 ps | 85.2 ps at SS, 86.6 ps at FF (build 1.3: 100.2 and 107.5 ps) | `make own-skew`, flat part |
+| Flat timing of the whole hierarchy, setup and hold in every mode at SS and FF | 0 | setup +4.6 ps at SS in `func` and `mbist` (build 1.4: -4.4 ps at five ray and tile inputs), +4,834 ps in the test modes; hold at FF +4.3 ps in `func` and `mbist` and +3.6 ps in the test modes, at SS +14.2 ps and +7.2 ps; no register without a clock edge | `make own-flat-timing` |
 | Scan flush, routed netlists | every chain repeats its input | lane 4 chains, 3,364 flops; top with its lanes 38 chains, 34,227 flops | `make own-scan-shift` |
 | Scan chains in one clock domain | every chain | 6 top chains, each in one domain | `make own-scan-domains` |
 
 IR before and after the hot-spot fixes (the lane's second M5 and M6 straps over the exponential lanes, the top's
 second M7 pairs over the same place in each lane), worst static drop per rail at the workload's power, on
-build 1.6:
+build 1.7, which reads build 1.6's figures but for the top's spread VSS drop before the fix (0.902%, was
+0.903%):
 
 | Level and run | Rail | Before the fix | After the fix | Runs |
 |---|---|---|---|---|
@@ -99,9 +98,9 @@ build 1.6:
 | Top, sign-off (`tool:` row) | VDD | 3.255% | 3.247% | `make top-grid-before`; top whole run |
 | Top, sign-off (`tool:` row) | VSS | 2.941% | 2.940% | same |
 | Top, lanes' power spread | VDD | 0.921% | 0.920% | `make own-ir-spread-before`; `make own-ir-spread` |
-| Top, lanes' power spread | VSS | 0.903% | 0.902% | same |
+| Top, lanes' power spread | VSS | 0.902% | 0.902% | same |
 | Both levels at 1.25 times (lane sign-off plus top spread) | VDD | 1.863% | 1.596% | sums of the rows above; `make own-ir-sum` |
-| Both levels at 1.25 times | VSS | 1.990% | 1.722% | same |
+| Both levels at 1.25 times | VSS | 1.989% | 1.722% | same |
 
 On build 1.2 the top's worst drop sat at a clock leaf buffer in the channel between lanes 1 and 2 (spread run)
 or at the lane centres (sign-off's point load), away from the M7 fix, so its figures hardly moved; the lane's
@@ -122,7 +121,7 @@ map, scaled to the lane's 64.55 mW. The IR sum takes the lane's sign-off figure 
 
 ![Routed top](doc/images/syenite_fp_routed.png)
 
-*The routed top of build 1.6 after its ECO stage (with the clock trim) and slew pass (808.656 x 334.8 um) with its M8 and M9 straps and the V7
+*The routed top of build 1.7 after its ECO stage (with the clock trim) and slew pass (808.656 x 334.8 um) with its M8 and M9 straps and the V7
 and V8 cuts hidden: eight lanes in two rows of four, the spine between the rows and the channels between the
 columns. Written by `scripts/layout_picture.tcl` (`LAYOUT_ROUTING=1`, `LAYOUT_HIDE_LAYERS="V7 M8 V8 M9"`,
 `LAYOUT_PIXELS=1200`) from the top's `eco/6_final.odb`.*
@@ -188,18 +187,17 @@ wires*).
 
 ## Open items
 
-Each sign-off miss below stands in `signoff/pending` with its figure, from build 1.6's top whole run.
+Each sign-off miss below stands in `signoff/pending` with its figure, from build 1.7's top whole run.
 
 - Top IR: sign-off's figure (VDD 3.247%, VSS 2.940%) is set by the command's point load at each lane
-  strap's middle (a `tool:` row; tried again with signoff 1.6d on build 1.6, whose `ir/VDD.current.csv` holds
+  strap's middle (a `tool:` row; tried again with signoff 1.6d on build 1.7, whose `ir/VDD.current.csv` holds
   the same injection, `M6,100.4000,13.1670,M6,105.5820,13.1670,1.895e-03`). The spread-load stand-in passes
   (VDD 0.920%, VSS 0.902%), and so does the IR sum at 1.25 times (1.596%, 1.722%).
 - Top clock insertion: sign-off's clock latency is 864.7 ps at SS, 97% of the period, so every path between
   register groups pays the 5% derates on nearly all of it. It is set by the distance from the `clk` pin to the
   farthest lanes plus each lane's own tree (specification, *Clock distribution*); the aim of well under one
   period was not reached.
-- `make signoff` of build 1.6 went on, after the figures above were written, with its own pass of the own
-  checks, their failing cases, the views, the power-virus activity and the size table; its end and exit status
-  are not recorded here. The failing cases were last seen to fail on their bad inputs in the `make signoff` of
-  commit d9567f5.
+- Build 1.7 ran the first stage of `make signoff` and the own checks with their failing cases, not the
+  whole target in one command. The hand-off views, the power-virus activity and its case and the pin order
+  case were not run on it; the size table was (`make size-table`).
 - The fakeram views are typical only, so every timing and power figure is an estimate.
