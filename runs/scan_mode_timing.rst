@@ -120,4 +120,7 @@ planned (hold -73.0 ps, setup -160.7 ps)::
 
    FLAT_TIMING FAIL mode=func corner=slow setup_wns_ps=-160.7 setup_tns_ps=-46859.8 hold_wns_ps=-73.0 ...
 
-Not run on build 1.7: the hand-off views, the power-virus activity and its case and the pin order case.
+The IR sum's failing case first failed to run, because it started before the top's whole run had written
+its report (``FileNotFoundError`` on ``build/signoff/syenite_fp/report.json``); run again after the whole run,
+it failed its bad inputs as planned. Not run on build 1.7: the hand-off views, the power-virus activity and
+its case and the pin order case.
