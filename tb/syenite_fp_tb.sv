@@ -1744,6 +1744,44 @@ module syenite_fp_tb;
     apb_chained = 0;
   endtask
 
+  // Back-to-back reads of ID, each a setup and one access cycle, from a master on a reset of its own that
+  // does not see presetn: presetn falls at the falling edge of pclk `fall` cycles after the first setup,
+  // the master stops 6 cycles later, as if its own reset had then arrived, and presetn rises 4 cycles
+  // after that. apb_pready is 1 in every other cycle before the reset acts, so of two falls one cycle
+  // apart, one has the reset act while apb_pready is 1. The APB reset watch judges the outputs from the
+  // third rising edge of pclk after the fall, and every read that completes must return ID.
+  task automatic apb_reads_across_preset(int fall);
+    int completed;
+
+    completed = 0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDRESS_ID;
+    for (int edge_count = 1; edge_count <= fall + 6; edge_count++) begin
+      @(negedge pclk);
+      if (edge_count == fall) begin
+        presetn = 1'b0;
+      end
+      if (apb_penable && apb_pready) begin
+        check_value($sformatf("ID read completing %0d pclk cycles after the first setup", edge_count),
+                    apb_prdata, ID_VALUE);
+        completed++;
+        apb_penable = 1'b0;
+      end else begin
+        apb_penable = 1'b1;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (completed == 0) begin
+      error($sformatf("no read of ID completed before presetn fell at cycle %0d", fall));
+    end
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
   // SCAN CAPTURE
   // Both resets are asserted in func mode, test_mode rises with the clocks moved to scan_clk, and
   // both resets are released together on a falling edge of scan_clk after the minimum core reset.
@@ -1860,6 +1898,14 @@ module syenite_fp_tb;
     apb_chained = 1;
     apb_expect(ADDRESS_LANE_ENABLE, 32'hFF, "LANE_ENABLE in the first cycle after presetn");
     apb_chained = 0;
+
+    // presetn UNDER A MASTER THAT GOES ON
+    for (int fall = 2; fall < 4; fall++) begin
+      apb_reads_across_preset(fall);
+      apb_chained = 1;
+      apb_expect(ADDRESS_ID, ID_VALUE, "ID in the first cycle after presetn under back-to-back reads");
+      apb_chained = 0;
+    end
     check_counters();
 
     // BOTH RESETS IN MID TRAFFIC

@@ -1,19 +1,31 @@
 #!/bin/bash
-# The four-state check must fail when the lane result valid loses its reset.
+# The four-state check must fail when the lane result valid loses its reset (seen in func), and when the
+# APB slave's pready loses its reset (seen only in the test-mode run, where presetn acts directly).
 set -uo pipefail
 
 out=build/four_state_bad
 rm -rf "$out"
-mkdir -p "$out"
-cp -r rtl "$out/rtl"
-sed -i "s/      res_valid <= 1'b0;/      res_valid <= res_valid;/" "$out/rtl/fp_result_buffer.sv"
-if cmp -s rtl/fp_result_buffer.sv "$out/rtl/fp_result_buffer.sv"; then
-  echo "four_state_bad: the planted fault did not apply"
-  exit 1
-fi
+status=0
 
-if scripts/four_state.sh "$out/sim" "$out/rtl"; then
-  echo "four_state_bad: the check passed on a design with an unreset valid"
-  exit 1
-fi
-echo "four_state_bad: failed as expected"
+# plant CASE FILE PATTERN REPLACEMENT
+plant() {
+  local case=$1 file=$2 pattern=$3 replacement=$4
+  mkdir -p "$out/$case"
+  cp -r rtl "$out/$case/rtl"
+  sed -i "s/$pattern/$replacement/" "$out/$case/rtl/$file"
+  if cmp -s "rtl/$file" "$out/$case/rtl/$file"; then
+    echo "four_state_bad: the planted fault $case did not apply"
+    status=1
+    return
+  fi
+  if scripts/four_state.sh "$out/$case/sim" "$out/$case/rtl"; then
+    echo "four_state_bad: the check passed on $case"
+    status=1
+  else
+    echo "four_state_bad: $case failed as expected"
+  fi
+}
+
+plant unreset_res_valid fp_result_buffer.sv "      res_valid <= 1'b0;" "      res_valid <= res_valid;"
+plant unreset_pready fp_top_apb.sv "      pready <= 1'b0;" "      ;"
+exit $status

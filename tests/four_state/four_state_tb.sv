@@ -1,4 +1,7 @@
-// Four-state reset check: every control output is known once both resets have acted.
+// Four-state reset check: every control output is known once both resets have acted. With +test_mode the
+// clock roots follow scan_clk and both resets act directly, so an output whose register the reset leaves
+// alone stays unknown while the resets are held, which in func mode the synchronizers' unknown first
+// cycles can hide.
 `timescale 1ns/1ps
 module four_state_tb;
 
@@ -34,6 +37,7 @@ module four_state_tb;
 
   always #0.4465 clk = ~clk;
   always #5.13 pclk = ~pclk;
+  always #5 scan_clk = ~scan_clk;
 
   syenite_fp dut (.*);
 
@@ -46,21 +50,31 @@ module four_state_tb;
     end
   endtask
 
+  // In scan capture the clock roots and the reset lengths follow scan_clk
+  logic count_clk;
+  string suffix;
+  integer cycles_after;
+
+  assign count_clk = test_mode ? scan_clk : clk;
+
   initial begin
+    test_mode = $test$plusargs("test_mode") ? 1'b1 : 1'b0;
+    suffix = test_mode ? ", test mode" : "";
+    cycles_after = test_mode ? 20 : 200;
     #3;
     rst_n = 1'b0;
     presetn = 1'b0;
 
-    // Minimum lengths: 96 clk cycles and 4 pclk cycles, both covered here
-    repeat (96) @(posedge clk);
+    // Minimum lengths: 96 clk cycles and 4 pclk cycles (in scan capture, scan_clk cycles), both covered here
+    repeat (96) @(posedge count_clk);
     #0.1;
-    check_known("in reset");
+    check_known({"in reset", suffix});
     rst_n = 1'b1;
     presetn = 1'b1;
 
-    for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
-      @(negedge clk);
-      check_known($sformatf("cycle %0d after reset", cycle));
+    for (cycle = 0; cycle < cycles_after; cycle = cycle + 1) begin
+      @(negedge count_clk);
+      check_known($sformatf("cycle %0d after reset%s", cycle, suffix));
     end
 
     if (failures == 0) begin

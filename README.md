@@ -158,11 +158,22 @@ counts as signed off.
 
 The test command is `make test`, which `.ci/run` calls. It runs the function checks of both levels
 (`signoff run ... --only lock,design,bench,mutants,coverage`), the four-state reset simulation
-and its failing case, the lane flow through global placement, `signoff run --early` on the placed lane and the
+and its failing cases, the lane flow through global placement, `signoff run --early` on the placed lane and the
 synthesized top, the floorplan check with its failing case, the ECO's search for wires ending on a gcell border,
 and the joining of parasitics across a level's pins that flat timing uses (`make spef-stitch-cases`: a small
 block whose two boundary drivers are partially annotated when its extraction and the top's are read apart, and
 carry both levels' wire when joined).
+
+The four-state reset simulation (`make four-state`, Icarus) runs twice: in `func`, and in scan capture with
+`test_mode` at 1 from time 0, where both resets act directly. In `func` the synchronizers' first outputs are
+unknown, and a register that its reset leaves alone takes its next value from the unknown reset's else branch,
+so only the scan capture run shows such a register on `apb_pready` or `apb_pslverr` while the resets are held.
+Its failing cases (`make four-state-cases`) are an unreset lane result valid, which both runs reject, and an
+unreset `apb_pready`, which the scan capture run rejects. The top bench's `resets` test also drops `presetn`
+under back-to-back reads of ID from a master that does not see it, at two points one cycle apart, so that the
+synchronized reset acts once while `apb_pready` is 1; the bench's APB reset watch then requires `apb_pready`,
+`apb_pslverr` and `apb_prdata` at 0 from the third rising edge of `pclk` (interface note, *Resets*), and every
+read that completes must return ID.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the lane with its ECO stage), runs the
 whole `signoff run` of each level, the IR runs of both levels without their hot-spot fixes (`make
